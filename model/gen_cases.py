@@ -1,0 +1,312 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import os
+import sys
+import zlib
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import burst  # noqa: E402
+import cfe_model  # noqa: E402
+
+COMMAND = "python3 model/gen_cases.py"
+DEFAULT_THRESHOLD = 0x200
+GRID_OFFSETS = (-1200.0, -1000.0, -875.0, -500.0, -130.0, 0.0, 125.0, 375.0, 750.0, 900.0)
+
+
+def case_rng(name, extra=0):
+    return np.random.default_rng(zlib.crc32(name.encode()) + extra)
+
+
+def sample_line(sample, first=False, mod=0, tsc=0, burst_id=0):
+    value = ((int(sample[0]) & 0xFFF) << 12) | (int(sample[1]) & 0xFFF)
+    if first:
+        value |= (1 << 34) | ((mod & 1) << 33) | ((tsc & 7) << 30) | ((burst_id & 0x3F) << 24)
+    return value
+
+
+def junk_samples(rng, count, level=300):
+    return [tuple(int(v) for v in rng.integers(-level, level, 2)) for _ in range(count)]
+
+
+class Case:
+    def __init__(self, name, control=0, threshold=DEFAULT_THRESHOLD, lanes=8):
+        self.name = name
+        self.control = control
+        self.threshold = threshold
+        self.lanes = lanes
+        self.bursts = []
+
+    def add(self, samples, mod, tsc, burst_id, before=(), after=(), note=""):
+        self.bursts.append({"samples": np.asarray(samples), "mod": mod, "tsc": tsc, "id": burst_id,
+                            "before": list(before), "after": list(after), "note": note})
+
+    def run(self):
+        results = []
+        for item in self.bursts:
+            results.append(cfe_model.process_burst(item["samples"], item["mod"], item["tsc"], item["id"],
+                                                   self.control & 1, self.threshold, self.lanes))
+        return results
+
+    def write(self, root):
+        ids = [item["id"] for item in self.bursts]
+        assert len(set(ids)) == len(ids), f"{self.name}: burst ids repeat"
+        directory = os.path.join(root, self.name)
+        os.makedirs(directory, exist_ok=True)
+        stimulus = []
+        reports = []
+        offsets = []
+        soft = []
+        notes = []
+        for item, (words, report, trace) in zip(self.bursts, self.run()):
+            stimulus += [sample_line(s) for s in item["before"]]
+            stimulus.append(sample_line(item["samples"][0], True, item["mod"], item["tsc"], item["id"]))
+            stimulus += [sample_line(s) for s in item["samples"][1:]]
+            stimulus += [sample_line(s) for s in item["after"]]
+            offsets.append(len(soft))
+            soft += words
+            reports.append(report)
+            notes.append(describe(item, trace))
+        config = [self.control, self.threshold, len(self.bursts), len(soft), len(stimulus), self.lanes, 0, 0]
+        write_hex(os.path.join(directory, "case.hex"), config, 8)
+        write_hex(os.path.join(directory, "stimulus.hex"), stimulus, 9)
+        write_hex(os.path.join(directory, "expect_report.hex"), reports, 8)
+        write_hex(os.path.join(directory, "expect_offset.hex"), offsets, 8)
+        write_hex(os.path.join(directory, "expect_soft.hex"), soft, 8)
+        with open(os.path.join(directory, "bursts.txt"), "w") as handle:
+            handle.write("id mod tsc winner window rounds update offset report  description\n")
+            handle.write("".join(line + "\n" for line in notes))
+        print(f"gen_cases: {self.name}: {len(self.bursts)} bursts, {len(soft)} soft words, "
+              f"{len(stimulus)} samples")
+
+
+def describe(item, trace):
+    last = trace["rounds"][-1]
+    return (f"{item['id']:2d} {item['mod']:3d} {item['tsc']:3d} {trace['winner']:6d} {trace['window']:6d} "
+            f"{len(trace['rounds']):6d} {last['U']:6d} {trace['offset']:6d} {trace['report']:08x}  {item['note']}")
+
+
+def write_hex(path, values, digits):
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(f"{value:0{digits}x}\n")
+
+
+def random_burst(rng, mod=None, tsc=None, offset=None, snr=None, guard=None, channel=None, timing=None, rms=None):
+    mod = int(rng.integers(0, 2)) if mod is None else mod
+    tsc = int(rng.integers(0, 8)) if tsc is None else tsc
+    offset = float(rng.uniform(-1200, 900)) if offset is None else offset
+    snr = float(rng.uniform(12, 25)) if snr is None else snr
+    timing = int(rng.integers(-1, 2)) if timing is None else timing
+    rms = float(rng.uniform(250, 700)) if rms is None else rms
+    channel = burst.random_channel(rng) if channel is None else channel
+    samples, symbols = burst.make_burst(rng, mod, tsc, channel, offset, timing, snr, guard, rms)
+    note = (f"{'8PSK' if mod else 'GMSK'} {offset:+.0f} Hz, timing {timing:+d}, "
+            f"SNR {snr:.1f} dB, RMS {rms:.0f}, guard {'silent' if guard is None else f'{guard:+.0f} dB'}")
+    return samples, mod, tsc, note
+
+
+# Cases
+
+def workload():
+    case = Case("workload", control=1)
+    rng = case_rng(case.name)
+    codes = list(range(8)) + [int(rng.integers(0, 8)), int(rng.integers(0, 8))]
+    for index, offset in enumerate(GRID_OFFSETS):
+        guard = float(rng.uniform(-20, 30))
+        samples, mod, tsc, note = random_burst(rng, mod=index % 2, tsc=codes[index], offset=offset, guard=guard)
+        case.add(samples, mod, tsc, 10 + index, note=note)
+    return case
+
+
+def converge():
+    case = Case("converge", control=0)
+    rng = case_rng(case.name)
+    wanted = {1: 2, 2: 2, 3: 2}
+    while any(wanted.values()):
+        samples, mod, tsc, note = random_burst(rng, snr=float(rng.uniform(18, 25)))
+        trace = cfe_model.process_burst(samples, mod, tsc, 0, 0, case.threshold)[2]
+        rounds = len(trace["rounds"])
+        if wanted[rounds]:
+            wanted[rounds] -= 1
+            before = junk_samples(rng, 3) if len(case.bursts) % 2 else []
+            case.add(samples, mod, tsc, 20 + len(case.bursts), before=before, after=junk_samples(rng, 2),
+                     note=f"{note}, {rounds} rounds")
+    return case
+
+
+def psk_125hz():
+    case = Case("psk_125hz", control=1)
+    rng = case_rng(case.name)
+    for index in range(2):
+        samples, mod, tsc, note = random_burst(rng, mod=1, tsc=index + 3, offset=125.0, snr=25.0, timing=0,
+                                               channel=burst.fixed_channel([1.0, 0.35, 0.1, 0.0, 0.0], rng))
+        case.add(samples, mod, tsc, 30 + index, note=note)
+    return case
+
+
+def guard_pair():
+    cases = []
+    rng = case_rng("guard")
+    settings = []
+    for mod in (0, 1):
+        channel = burst.random_channel(rng)
+        symbols = burst.random_symbols(rng, mod, 5)
+        settings.append((mod, channel, symbols, int(rng.integers(0, 1 << 30))))
+    for name, guard, first_id in (("guard_silent", None, 40), ("guard_loud", 30.0, 50)):
+        case = Case(name, control=0)
+        for index, (mod, channel, symbols, seed) in enumerate(settings):
+            samples, _ = burst.make_burst(np.random.default_rng(seed), mod, 5, channel, 310.0, 0, 20.0, guard,
+                                          500.0, symbols=symbols)
+            label = "silent guard" if guard is None else "guard +30 dB"
+            case.add(samples, mod, 5, first_id + index, note=f"{'8PSK' if mod else 'GMSK'} +310 Hz, 20 dB, {label}")
+        cases.append(case)
+    return cases
+
+
+def threshold_cases():
+    rng = case_rng("threshold")
+    while True:
+        samples, mod, tsc, note = random_burst(rng, mod=0, snr=22.0)
+        trace = cfe_model.process_burst(samples, mod, tsc, 0, 1, 0)[2]
+        update = abs(trace["rounds"][0]["U"])
+        if 200 <= update <= 4000:
+            break
+    cases = []
+    for name, threshold, relation in (("threshold_equal", update, "equal to"),
+                                      ("threshold_below", update + 1, "one below"),
+                                      ("threshold_above", update - 1, "one above")):
+        case = Case(name, control=0, threshold=threshold)
+        case.add(samples, mod, tsc, 60, note=f"{note}, round-1 |U| {update} {relation} the threshold")
+        cases.append(case)
+    return cases
+
+
+def tie_order_differs(trace):
+    residuals = [lane["residual"] for lane in trace["lane"]]
+    lowest = min(residuals)
+    tied = [lane for lane, value in enumerate(residuals) if value == lowest]
+    return len(tied) > 1 and 4 not in tied and trace["winner"] != min(tied) and trace["lane"][4]["Y"] > 0
+
+
+def equal_residuals():
+    case = Case("equal_residuals", control=0)
+    case.add(np.zeros((156, 2), dtype=np.int64), 0, 0, 1, note="all-zero samples, every word 0, lane 4 wins")
+    rng = case_rng(case.name)
+    while True:
+        offset = float(rng.choice([-750.0, -625.0, 500.0, 625.0, 750.0]) + rng.uniform(-60, 60))
+        samples, mod, tsc, note = random_burst(rng, offset=offset, snr=30.0, timing=0,
+                                               channel=burst.fixed_channel([1.0, 0.2, 0.0, 0.0, 0.0], rng))
+        trace = cfe_model.process_burst(samples, mod, tsc, 0, 0, case.threshold)[2]
+        if tie_order_differs(trace):
+            break
+    residuals = [lane["residual"] for lane in trace["lane"]]
+    tied = [lane for lane, value in enumerate(residuals) if value == min(residuals)]
+    case.add(samples, mod, tsc, 2, note=f"{note}, lanes {tied} tie, lane {trace['winner']} wins by the tie order")
+    return case
+
+
+def saturated():
+    case = Case("saturated", control=0)
+    rng = case_rng(case.name)
+    for mod in (0, 1):
+        samples, mod, tsc, note = random_burst(rng, mod=mod, offset=-220.0, snr=25.0, timing=0, rms=5000.0)
+        clipped = int(np.sum(np.abs(samples) >= 2047))
+        case.add(samples, mod, tsc, 3 + mod, note=f"{note}, {clipped} clipped components")
+    return case
+
+
+def psk_channel(name, taps, first_id):
+    case = Case(name, control=0)
+    rng = case_rng(name)
+    for index in range(3):
+        samples, mod, tsc, note = random_burst(rng, mod=1, tsc=index, offset=float(rng.uniform(-100, 100)),
+                                               snr=25.0, timing=0, channel=burst.fixed_channel(taps, rng))
+        case.add(samples, mod, tsc, first_id + index, note=f"{note}, channel {list(taps)}")
+    return case
+
+
+def reset_traffic():
+    case = Case("reset_traffic", control=0)
+    rng = case_rng(case.name)
+    for index in range(12):
+        samples, mod, tsc, note = random_burst(rng, mod=index % 2, snr=20.0)
+        before = junk_samples(rng, 4) if index % 3 == 1 else []
+        after = junk_samples(rng, 3) if index % 4 == 2 else []
+        case.add(samples, mod, tsc, 1 + index, before=before, after=after, note=note)
+    return case
+
+
+def a1_margin(root):
+    directory = os.path.join(root, "a1_margin")
+    os.makedirs(directory, exist_ok=True)
+    rng = case_rng("a1_margin")
+    lines = ["offset_hz mod seed a0_winner a1_winner a0_words a1_words"]
+    for offset in range(-400, 401, 25):
+        for mod in (0, 1):
+            for seed in range(4):
+                samples, _ = burst.make_burst(rng, mod, seed, burst.fixed_channel([1.0, 0.3, 0.1, 0, 0], rng),
+                                              float(offset), 0, 25.0, None, 1200.0)
+                a0 = cfe_model.process_burst(samples, mod, seed, 0, 0, DEFAULT_THRESHOLD)[2]
+                words = a0["words"]
+                a1_words = cfe_model.compare_words([lane["residual"] for lane in a0["lane"]], a0["lane"][4]["Y"], True)
+                a1 = cfe_model.pick_winner(a1_words)
+                lines.append(f"{offset:+5d} {mod} {seed} {a0['winner']} {a1} {','.join(map(str, words))} "
+                             f"{','.join(map(str, a1_words))}")
+    with open(os.path.join(directory, "winners.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"gen_cases: a1_margin: {len(lines) - 1} bursts (model only)")
+
+
+def readme(root, names):
+    text = f"""The case directories listed at the end are generated by `{COMMAND}`,
+run from the repository root, and are not edited by hand.
+
+Each of them holds one testbench case:
+
+  case.hex           CONTROL, THRESHOLD, bursts, soft words, stimulus samples, LANES, 0, 0
+  stimulus.hex       one sample a line, 36 bits: 34 smp_first, 33 smp_mod, 32:30 smp_tsc,
+                     29:24 smp_id, 23:12 I, 11:0 Q
+  expect_report.hex  report word of each burst, in stimulus order
+  expect_offset.hex  index of each burst's first word in expect_soft.hex
+  expect_soft.hex    soft words of every burst, in stimulus order
+  bursts.txt         what each burst is, with the model's winner, window, rounds, last update
+
+Samples without smp_first before or after a burst must be discarded.
+threshold_equal, threshold_below and threshold_above hold one burst whose round-1 update
+is equal to, one below and one above THRESHOLD. guard_silent and guard_loud hold the
+same bursts and must give equal outputs apart from the id field.
+a1_margin is model-only: winners.txt lists the A0 and A1 winners over an offset sweep.
+
+Cases: {', '.join(names)}
+"""
+    with open(os.path.join(root, "README.txt"), "w") as handle:
+        handle.write(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*", help="case names to write")
+    arguments = parser.parse_args()
+    root = os.path.normpath(arguments.out)
+
+    cases = [workload(), converge(), psk_125hz()] + guard_pair() + threshold_cases()
+    cases += [equal_residuals(), saturated(), psk_channel("psk_flat", burst.FLAT_CHANNEL, 70),
+              psk_channel("psk_two_path", burst.TWO_PATH_CHANNEL, 80), reset_traffic()]
+    names = [case.name for case in cases]
+    for case in cases:
+        if not arguments.only or case.name in arguments.only:
+            case.write(root)
+    if not arguments.only or "a1_margin" in arguments.only:
+        a1_margin(root)
+    readme(root, names + ["a1_margin"])
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
