@@ -1,0 +1,41 @@
+# Manosque-CFE build
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
+export TMPDIR := /tmp
+
+SIGNOFF_CORES ?= 8
+CONFIG := signoff/cfe.toml
+
+.PHONY: all test ci signoff cases four-state model-check clean
+
+all: test
+
+# Check the bench, mutants and the lock, as CI does
+test:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
+
+# Regenerate the reference model's test cases
+cases:
+	python3 model/gen_cases.py
+
+# Run the reference model's own checks
+model-check:
+	python3 model/test_model.py
+
+# Check that no control output is unknown after reset
+four-state:
+	bash scripts/four_state.sh
+
+include flow/flow.mk
+
+# Everything CI runs, in order
+ci: test model-check four-state ci-flow
+
+# Rebuild the level from a clean checkout and sign it off
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/*
