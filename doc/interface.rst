@@ -248,7 +248,7 @@ Ring registers
    * - 0x02
      - ``THRESHOLD``
      - read, write
-     - 0x00000200
+     - 0x00000800
      - 15:0 convergence threshold in frequency-word units (0.016143 Hz); 31:16 read 0
    * - 0x03
      - ``STATUS``

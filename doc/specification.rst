@@ -131,10 +131,14 @@ forward (*s* >> 1) times if *s* is odd. A GMSK symbol multiplies by +1 or -1.
 Squared errors
 ~~~~~~~~~~~~~~
 
-Two squared magnitudes are used:
+Three squared magnitudes are used:
 
-* sq12(*v*) = sat_12(*v*\ :sub:`I` >>> 4)\ :sup:`2` + sat_12(*v*\ :sub:`Q` >>> 4)\ :sup:`2`, in the lanes
+* sq12(*v*) = sat_12((*v*\ :sub:`I` + 8) >>> 4)\ :sup:`2` + sat_12((*v*\ :sub:`Q` + 8) >>> 4)\ :sup:`2`, for energies in the lanes
+* sqe(*v*) = sat_12((*v*\ :sub:`I` + 2) >>> 2)\ :sup:`2` + sat_12((*v*\ :sub:`Q` + 2) >>> 2)\ :sup:`2`, for the lanes' residual
 * sq10(*v*) = sat_10(*v*\ :sub:`I` >>> 6)\ :sup:`2` + sat_10(*v*\ :sub:`Q` >>> 6)\ :sup:`2`, in the equalizer and for soft values
+
+The lanes round before squaring, because a floor's bias of half a step is
+larger than the residual differences that the winner compare must resolve.
 
 Capture
 ~~~~~~~
@@ -159,11 +163,15 @@ so that a correction leaves the phase there unchanged:
 
 * *P*\ :sub:`0` = ((-147 *W*) mod 2\ :sup:`25`) >> 1
 * *P*\ (*n*) = (*P*\ :sub:`0` + *n* *W*) mod 2\ :sup:`24`
-* *p* = *P*\ (*n*) >> 15 (9 bits), quadrant *q* = *p* >> 7, index *i* = *p* mod 128
+* *p* = ((*P*\ (*n*) + 2\ :sup:`14`) >> 15) mod 512, the phase rounded to 9 bits
+* quadrant *q* = *p* >> 7, index *i* = *p* mod 128
 
-The sine table is *T*\ [*i*] = round(2047 sin(2 pi (*i* + 0.5) / 512)) for
-*i* from 0 to 127 (round half away from zero). Sine *σ* and cosine *κ* of the
-phase are:
+The sine table is *T*\ [*i*] = round(2047 sin(2 pi *i* / 512)) for *i* from 0
+to 128 (round half away from zero). The phase is rounded, not truncated,
+because a frequency word that is a multiple of 2\ :sup:`15` (lane 4 with no
+correction) would otherwise put every sample on a bin edge, where a tiny
+correction moves half the burst by a whole bin. Sine *σ* and cosine *κ* of
+the phase are:
 
 .. list-table::
    :header-rows: 1
@@ -173,15 +181,15 @@ phase are:
      - *κ*
    * - 0
      - *T*\ [*i*]
-     - *T*\ [127 - *i*]
+     - *T*\ [128 - *i*]
    * - 1
-     - *T*\ [127 - *i*]
+     - *T*\ [128 - *i*]
      - -*T*\ [*i*]
    * - 2
      - -*T*\ [*i*]
-     - -*T*\ [127 - *i*]
+     - -*T*\ [128 - *i*]
    * - 3
-     - -*T*\ [127 - *i*]
+     - -*T*\ [128 - *i*]
      - *T*\ [*i*]
 
 The copy sample is *y*\ [*n*] = (((*I* *κ* + *Q* *σ*) + 128) >>> 8,
@@ -191,28 +199,41 @@ exceeds 23,150, so no saturation is needed.
 Fit in each lane
 ~~~~~~~~~~~~~~~~
 
-For each lag *m* from -1 to 5:
+Every correlation uses the same 16 samples, *y*\ [68] to *y*\ [83], so that
+the fit is one least-squares problem. For each lag *m* from -1 to 5:
 
-* *c*\ [*m*] = (Σ\ :sub:`i=0..15` *t*\ [*i*] *y*\ [66 + *i* + *m*] + 8) >>> 4, per component,
+* *c*\ [*m*] = (Σ\ :sub:`i=0..15` *t*\ [(*i* + 2 - *m*) mod 16] *y*\ [68 + *i*] + 8) >>> 4, per component,
   with *t*\ [*i*] = 1 - 2 *k*\ [*i*] the kernel's training values
 * *e*\ [*m*] = sq12(*c*\ [*m*])
 
-For each window *d* from -1 to 1, the captured energy is
-*E*\ :sub:`d` = Σ\ :sub:`j=0..4` *e*\ [*d* + *j*] and the energy of its first
-two taps is *G*\ :sub:`d` = *e*\ [*d*] + *e*\ [*d* + 1]. The window starts as
-*d* = 0 and is challenged by *d* = -1 and then *d* = 1. A challenger *c*
-replaces the incumbent *i* if *E*\ :sub:`c` > *E*\ :sub:`i` + (*E*\ :sub:`i` >> 4),
-or if |*E*\ :sub:`c` - *E*\ :sub:`i`| <= (*E*\ :sub:`i` >> 4) and
-*G*\ :sub:`c` > *G*\ :sub:`i`. So the lowest residual decides, and the energy
-of the first two taps, which the 8PSK trellis covers, decides only between
-nearly equal windows.
+Because the kernel's periodic autocorrelation is zero at lags 1 to 6, *c*\ [*m*]
+is the least-squares tap at delay *m*. For each window *d* from -1 to 1, the
+captured energy is *E*\ :sub:`d` = Σ\ :sub:`j=0..4` *e*\ [*d* + *j*] and the energy of
+its first two taps is *G*\ :sub:`d` = *e*\ [*d*] + *e*\ [*d* + 1].
+
+*Fitted window.* The fitted window *f* holds the most energy. It starts as
+0 and is replaced by -1 and then by 1 only where that window's energy is
+strictly larger. The residual is that of the fitted window, so every lane is
+judged by its own best fit.
+
+*Equalizer's window.* The window *d* that the equalizer uses starts as *f*.
+Each other window *c*, in the order -1, 0, 1, whose energy is at least
+*E*\ :sub:`f` - (*E*\ :sub:`f` >> 4) replaces *d* where *G*\ :sub:`c` > *G*\ :sub:`d`.
+So the energy of the first two taps, which the 8PSK trellis covers, decides
+only between nearly equal windows, and a strong early path is never pushed
+out of the fit.
 
 The lane's taps are *h*\ :sub:`j` = *c*\ [*d* + *j*] for *j* from 0 to 4, and the
 equalizer models *y*\ [*n* + *d*] as Σ\ :sub:`j` *h*\ :sub:`j` x(*a*\ [*n* - *j*]).
-The training energy is *Y* = Σ\ :sub:`u=68..83` sq12(*y*\ [*u*]), and the residual is
-*ρ* = max(0, *Y* - 16 *E*\ :sub:`d`). Because the kernel is orthogonal at lags
-up to 6, *ρ* is the least-squares residual of the fit over those 16 samples,
-and is 0 for a noise-free channel that the window holds.
+
+*Residual.* With *τ*\ [*x*] the training value of burst symbol *x* (61 to 86),
+
+* *ρ* = Σ\ :sub:`u=68..83` sqe(*y*\ [*u*] - Σ\ :sub:`j=0..4` *c*\ [*f* + *j*] *τ*\ [*u* - *f* - *j*])
+* *Y* = Σ\ :sub:`u=68..83` sq12(*y*\ [*u*]), the training energy
+
+The residual is computed sample by sample, not as *Y* less the captured
+energy, because that difference loses the 0.02% of the energy by which
+neighbouring lanes differ. *ρ* is in units of 1/16 of *Y*'s.
 
 The lane writes *c*\ [-1] to *c*\ [5] to words 160 to 166 of its copy SRAM
 (I in bits 31:16, Q in 15:0), so the winner's taps are read from there.
@@ -224,17 +245,19 @@ The compare word of lane *k* is its residual above the lowest, scaled by the
 training energy *Y*\ :sub:`4` of lane 4:
 
 * Δ\ :sub:`k` = *ρ*\ :sub:`k` - min\ :sub:`j` *ρ*\ :sub:`j`
-* *w*\ :sub:`k` = min(65535, floor(Δ\ :sub:`k` 2\ :sup:`23` / *Y*\ :sub:`4`)) if *Y*\ :sub:`4` > 0,
+* *w*\ :sub:`k` = min(65535, floor(Δ\ :sub:`k` 2\ :sup:`19` / *Y*\ :sub:`4`)) if *Y*\ :sub:`4` > 0,
   otherwise 0 if Δ\ :sub:`k` = 0 and 65535 if not
 
 The lane with the lowest word wins. Ties go to the lane nearest zero offset,
-in the order 4, 3, 5, 2, 6, 1, 7, 0, 8 (lanes that exist). One unit of the
-word is 2\ :sup:`-23` of the training energy, so 0x1000 is 0.049%. A lane
+in the order 4, 3, 5, 2, 6, 1, 7, 0, 8 (lanes that exist): the scan starts
+with lane 4 and a lane replaces the best only with a strictly lower word. One
+unit of the word is 2\ :sup:`-23` of the training energy (*ρ*'s units are 16
+times finer than *Y*'s), so 0x1000 is 0.049%. A lane
 that is 1 kHz off leaves about 1.1% (a phase slope of 0.0232 rad a symbol
 over the window), so its word saturates.
 
-Respin A1 subtracts 0x1000 from *w*\ :sub:`4`, saturating at 0, before the
-compare. With the residual growing as the square of the offset error, a
+Respin A1 subtracts 0x1000 from *w*\ :sub:`4`, after the clamp and saturating
+at 0, before the compare. With the residual growing as the square of the offset error, a
 lane 250 Hz away then wins only when the burst is more than about 210 Hz off
 zero, in place of 125 Hz. That is the margin. A0 has no subtraction.
 
@@ -278,29 +301,47 @@ bits.
 
 *Traceback.* After symbol 147 the traceback starts from the tail state and
 follows the recorded decisions back to symbol 0. The detected symbol
-*â*\ [*n*] is the newest symbol of the state reached at *n*.
+*â*\ [*n*] is the newest symbol of the state reached at *n*. Symbols before
+0 are tail symbols wherever a formula reaches them.
+
+*Order of operations.* These details fix the result bit for bit:
+
+* The predecessors are scanned from the lowest *p*, and a candidate replaces
+  the best only when it is strictly smaller in the modular sense.
+* The known-symbol penalty is added after the selection, modulo 2\ :sup:`24`.
+* Initial survivors are [*p*\ :sub:`2`, *p*\ :sub:`1`, *p*\ :sub:`0`, tail]
+  for GMSK and [*p*, tail, tail, tail] for 8PSK. For GMSK, survivor entries 0
+  to 2 always equal the state's own bits.
+* A symbol without an observation has every branch metric 0, so each state's
+  decision is its lowest predecessor.
+* *v* conj(x(*s*)) for odd *s* is unturn(*v*) followed by (*s* >> 1)
+  backward quarter turns.
+* Every round uses the window *d* chosen in the search.
 
 Re-estimator
 ~~~~~~~~~~~~
 
 The taps are refitted on each half of the detected burst, symbols 10 to 73
 and 74 to 137 (64 each, centred 64 symbols apart on either side of the
-middle):
+middle). Each half corrects the round's taps *h* by the correlation of the
+remaining error with each tap's symbol, so the other taps' symbols do not
+leak into the estimate:
 
-* *A*\ :sub:`H,j` = Σ\ :sub:`n in H` *y*\ [*n* + *d*] conj(x(*â*\ [*n* - *j*])), with unturn for odd symbols
-* *h*\ :sub:`H,j` = sat_16((*A*\ :sub:`H,j` + 32) >>> 6)
+* *ε*\ [*n*] = *y*\ [*n* + *d*] - Σ\ :sub:`j=0..4` *h*\ :sub:`j` x(*â*\ [*n* - *j*])
+* *A*\ :sub:`H,j` = Σ\ :sub:`n in H` *ε*\ [*n*] conj(x(*â*\ [*n* - *j*])), with unturn for odd symbols
+* *h*\ :sub:`H,j` = sat_16(*h*\ :sub:`j` + ((*A*\ :sub:`H,j` + 32) >>> 6)), per component
 
 The phase turned between the halves is measured on the tap products, with
 *u* = sat_12(*h* >>> 4) per component:
 
 * *Π* = Σ\ :sub:`j` *u*\ :sub:`2,j` conj(*u*\ :sub:`1,j`)
-* the update *U* = sat_16(trunc(*Π*\ :sub:`Q` * 41722 / *Π*\ :sub:`I`)) if *Π*\ :sub:`I` > 0,
-  otherwise +32767 if *Π*\ :sub:`Q` >= 0 and -32768 if not
+* if *Π*\ :sub:`I` > 0, the update is *U* = sat_16(sign(*Π*\ :sub:`Q`) floor(\|*Π*\ :sub:`Q`\| 41722 / *Π*\ :sub:`I`))
+* otherwise *U* is 0 if *Π*\ :sub:`Q` = 0, +32767 if *Π*\ :sub:`Q` > 0 and -32768 if *Π*\ :sub:`Q` < 0
 
 41722 is 2\ :sup:`24` / (2 pi 64), so *U* is the remaining offset in
-frequency-word units, and trunc rounds toward zero. The refitted taps are
-(*h*\ :sub:`1,j` + *h*\ :sub:`2,j` + 1) >>> 1, per component. They are referred
-to the middle of the burst, as the next derotation is.
+frequency-word units. A silent burst (*Π* = 0) gets no update. The refitted
+taps are (*h*\ :sub:`1,j` + *h*\ :sub:`2,j` + 1) >>> 1, per component. They are
+referred to the middle of the burst, as the next derotation is.
 
 The round converges when |*U*| <= ``THRESHOLD``. The accumulated correction
 *C* (24-bit, modulo 2\ :sup:`24`) gains *U* after every round. The reported
@@ -310,8 +351,8 @@ round's update.
 Soft values
 ~~~~~~~~~~~
 
-For each data symbol *n* (3 to 60 and 87 to 144), with the round's taps and
-detected symbols:
+For each data symbol *n* (3 to 60 and 87 to 144), with the taps that the
+round equalized with (not the refitted ones) and its detected symbols:
 
 * *g*\ :sub:`0` = *y*\ [*n* + *d*] - Σ\ :sub:`j=1..4` *h*\ :sub:`j` x(*â*\ [*n* - *j*])
 * *g*\ :sub:`1` = *y*\ [*n* + 1 + *d*] - *h*\ :sub:`0` x(*â*\ [*n* + 1]) - Σ\ :sub:`j=2..4` *h*\ :sub:`j` x(*â*\ [*n* + 1 - *j*])
@@ -578,7 +619,7 @@ Schedule
    * - Round: second derotation (not after the last round)
      - 330
    * - Total, search and three rounds
-     - 7,950
+     - 8,070
 
 The equalizer evaluates all predecessors of one new state in a cycle, so
 eight states take eight cycles. A state's new path metric must reach the

@@ -58,8 +58,8 @@ def signed(value, bits):
 
 def make_sine_table():
     table = []
-    for index in range(128):
-        exact = 2047 * math.sin(2 * math.pi * (index + 0.5) / 512)
+    for index in range(129):
+        exact = 2047 * math.sin(2 * math.pi * index / 512)
         table.append(int(math.floor(exact + 0.5)))
     return table
 
@@ -149,7 +149,7 @@ def rotation_table(taps):
 # Squared magnitudes
 
 def sq12(i, q):
-    return saturate_array(np.asarray(i) >> 4, 12) ** 2 + saturate_array(np.asarray(q) >> 4, 12) ** 2
+    return saturate_array((np.asarray(i) + 8) >> 4, 12) ** 2 + saturate_array((np.asarray(q) + 8) >> 4, 12) ** 2
 
 
 def sq10(i, q):
@@ -171,11 +171,11 @@ def derotate(samples_i, samples_q, word):
     start = ((-147 * word) % (1 << 25)) >> 1
     n = np.arange(BURST_SAMPLES, dtype=np.int64)
     phase = (start + n * word) & PHASE_MASK
-    p = phase >> 15
+    p = ((phase + (1 << 14)) >> 15) & 511
     quadrant = p >> 7
     index = p & 127
     direct = SINE_TABLE[index]
-    mirror = SINE_TABLE[127 - index]
+    mirror = SINE_TABLE[128 - index]
     sine = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [direct, mirror, -direct], -mirror)
     cosine = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [mirror, -direct, -mirror], direct)
     y_i = (samples_i * cosine + samples_q * sine + 128) >> 8
@@ -194,26 +194,40 @@ def lane_fit(y_i, y_q, tsc):
     taps = {}
     energy = {}
     for m in LAGS:
-        window = slice(KERNEL_START + m, KERNEL_START + m + 16)
-        ci = (int(np.dot(kernel, y_i[window])) + 8) >> 4
-        cq = (int(np.dot(kernel, y_q[window])) + 8) >> 4
+        shifted = np.array([kernel[(i + 2 - m) % 16] for i in range(16)], dtype=np.int64)
+        ci = (int(np.dot(shifted, y_i[68:84])) + 8) >> 4
+        cq = (int(np.dot(shifted, y_q[68:84])) + 8) >> 4
         taps[m] = (ci, cq)
         energy[m] = int(sq12(ci, cq))
     captured = {d: sum(energy[d + j] for j in range(5)) for d in WINDOWS}
     leading = {d: energy[d] + energy[d + 1] for d in WINDOWS}
 
-    # challenge the nominal window with the early one, then the late one
-    window = 0
+    # the fitted window holds the most energy, nominal timing first
+    fitted = 0
     for challenger in (-1, 1):
-        incumbent_energy = captured[window]
-        margin = incumbent_energy >> 4
-        if captured[challenger] > incumbent_energy + margin:
-            window = challenger
-        elif abs(captured[challenger] - incumbent_energy) <= margin and leading[challenger] > leading[window]:
+        if captured[challenger] > captured[fitted]:
+            fitted = challenger
+
+    # the equalizer's window prefers energy in the first two taps among nearly equal ones
+    floor = captured[fitted] - (captured[fitted] >> 4)
+    window = fitted
+    for challenger in (-1, 0, 1):
+        if challenger != fitted and captured[challenger] >= floor and leading[challenger] > leading[window]:
             window = challenger
 
     training_energy = int(np.sum(sq12(y_i[ENERGY_START:ENERGY_START + 16], y_q[ENERGY_START:ENERGY_START + 16])))
-    residual = max(0, training_energy - 16 * captured[window])
+    bits = code_bits(tsc)
+    residual = 0
+    for u in range(ENERGY_START, ENERGY_START + 16):
+        model_i = 0
+        model_q = 0
+        for j in range(5):
+            value = 1 - 2 * bits[u - fitted - j - 61]
+            model_i += value * taps[fitted + j][0]
+            model_q += value * taps[fitted + j][1]
+        ei = int(saturate((int(y_i[u]) - model_i + 2) >> 2, 12))
+        eq = int(saturate((int(y_q[u]) - model_q + 2) >> 2, 12))
+        residual += ei * ei + eq * eq
     return {
         "taps": taps,
         "energy": energy,
@@ -233,7 +247,7 @@ def compare_words(residuals, lane4_energy, a1=False):
     for residual in residuals:
         excess = residual - lowest
         if lane4_energy > 0:
-            words.append(min(65535, (excess << 23) // lane4_energy))
+            words.append(min(65535, (excess << 19) // lane4_energy))
         else:
             words.append(0 if excess == 0 else 65535)
     if a1:
@@ -323,15 +337,20 @@ def equalize(y_i, y_q, window, taps, mod, tsc):
 
 # Re-estimator
 
-def half_fit(y_i, y_q, window, detected, half):
+def half_fit(y_i, y_q, window, detected, half, taps):
     n = np.array(list(half), dtype=np.int64)
-    taps = []
+    table_i, table_q = rotation_table(taps)
+    model_i = sum(table_i[k][detected[n - k]] for k in range(5))
+    model_q = sum(table_q[k][detected[n - k]] for k in range(5))
+    error_i = y_i[n + window] - model_i
+    error_q = y_q[n + window] - model_q
+    fitted = []
     for j in range(5):
-        ri, rq = rotate_back_array(y_i[n + window], y_q[n + window], detected[n - j])
+        ri, rq = rotate_back_array(error_i, error_q, detected[n - j])
         accumulated_i = int(np.sum(ri))
         accumulated_q = int(np.sum(rq))
-        taps.append((saturate((accumulated_i + 32) >> 6, 16), saturate((accumulated_q + 32) >> 6, 16)))
-    return taps
+        fitted.append((saturate(taps[j][0] + ((accumulated_i + 32) >> 6), 16), saturate(taps[j][1] + ((accumulated_q + 32) >> 6), 16)))
+    return fitted
 
 
 def offset_update(first, second):
@@ -345,14 +364,16 @@ def offset_update(first, second):
     if product_i > 0:
         magnitude = abs(product_q) * UPDATE_SCALE // product_i
         update = saturate(magnitude if product_q >= 0 else -magnitude, 16)
+    elif product_q == 0:
+        update = 0
     else:
-        update = 32767 if product_q >= 0 else -32768
+        update = 32767 if product_q > 0 else -32768
     return (product_i, product_q), update
 
 
-def reestimate(y_i, y_q, window, detected):
-    first = half_fit(y_i, y_q, window, detected, HALVES[0])
-    second = half_fit(y_i, y_q, window, detected, HALVES[1])
+def reestimate(y_i, y_q, window, detected, taps):
+    first = half_fit(y_i, y_q, window, detected, HALVES[0], taps)
+    second = half_fit(y_i, y_q, window, detected, HALVES[1], taps)
     product, update = offset_update(first, second)
     refitted = [((ai + bi + 1) >> 1, (aq + bq + 1) >> 1) for (ai, aq), (bi, bq) in zip(first, second)]
     return first, second, product, update, refitted
@@ -484,7 +505,7 @@ def process_burst(samples, mod, tsc, burst_id, force_rounds, threshold, lanes=8,
             y_i, y_q, _ = derotate(samples_i, samples_q, frequency_word(mod, winner, correction))
         detected, decision_words, metrics = equalize(y_i, y_q, window, taps, mod, tsc)
         values = soft_values(y_i, y_q, window, taps, detected, mod)
-        first, second, product, update, refitted = reestimate(y_i, y_q, window, detected)
+        first, second, product, update, refitted = reestimate(y_i, y_q, window, detected, taps)
         correction = (correction + update) & PHASE_MASK
         above = abs(update) > threshold
         rounds.append({

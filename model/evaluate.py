@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import burst  # noqa: E402
 import cfe_model  # noqa: E402
 
-THRESHOLD = 0x200
+THRESHOLD = 0x800
 HERTZ_PER_UNIT = burst.SYMBOL_RATE / (1 << 24)
 
 

@@ -14,7 +14,7 @@ import burst  # noqa: E402
 import cfe_model  # noqa: E402
 
 COMMAND = "python3 model/gen_cases.py"
-DEFAULT_THRESHOLD = 0x200
+DEFAULT_THRESHOLD = 0x800
 GRID_OFFSETS = (-1200.0, -1000.0, -875.0, -500.0, -130.0, 0.0, 125.0, 375.0, 750.0, 900.0)
 
 

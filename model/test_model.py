@@ -42,29 +42,39 @@ def test_training_kernels():
 
 def test_sine_table():
     table = [int(v) for v in cfe_model.SINE_TABLE]
-    assert len(table) == 128
-    assert table[0] == 13 and table[1] == 38 and table[63] == 1439 and table[64] == 1456 and table[127] == 2047
+    assert len(table) == 129, f"{len(table)} entries"
+    assert table[0] == 0 and table[64] == 1447 and table[128] == 2047, f"table {table[0]} {table[64]} {table[128]}"
     assert all(a <= b for a, b in zip(table, table[1:]))
     for index, value in enumerate(table):
-        exact = 2047 * np.sin(2 * np.pi * (index + 0.5) / 512)
+        exact = 2047 * np.sin(2 * np.pi * index / 512)
         assert abs(value - exact) <= 0.5
 
 
 def test_clean_burst_detected():
-    # use phases at which the floored squares of lane 4 cancel exactly
-    # Check 8PSK in round 1 alone, because the correlation refit of the later
-    # rounds leaves cross terms of about -18 dB in every tap.
-    for mod, phase in ((0, np.pi / 2), (1, 0.0)):
+    # check that lane 4 fits a noise-free zero-offset burst down to the copy's rounding
+    for mod, phase in ((0, np.pi / 2), (1, 0.0), (0, 1.0), (1, 2.5)):
         samples, symbols = clean_burst(mod, phase)
         soft, report, trace = cfe_model.process_burst(samples, mod, 3, 9, 1, 0x200)
-        assert trace["lane"][4]["residual"] == 0, f"mod {mod}: lane 4 residual {trace['lane'][4]['residual']}"
+        residual = trace["lane"][4]["residual"]
+        others = [record["residual"] for lane, record in enumerate(trace["lane"]) if lane != 4]
+        assert residual <= 64 and residual * 16 < min(others), f"mod {mod}: lane 4 residual {residual}, others {others}"
         assert trace["winner"] == 4, f"mod {mod}: winner {trace['winner']}"
         errors = bit_errors(trace, symbols, mod)
         assert errors[0] == 0, f"mod {mod}: bit errors {errors}"
-        if mod == 0:
-            assert errors == [0, 0, 0], f"mod {mod}: bit errors {errors}"
+        assert errors == [0, 0, 0], f"mod {mod}: bit errors {errors}"
         assert len(soft) == (29 if mod == 0 else 87)
         assert (report >> 8) & 0x3F == 9 and (report >> 4) & 3 == 3
+
+
+def test_early_path_kept():
+    # keep a strong early path inside the fit: GMSK paths of 0.70 at delay 0 and 0.75 at delay 2
+    rng = np.random.default_rng(21)
+    channel = np.array([0.70, 0, 0.75, 0, 0], dtype=complex)
+    samples, symbols = burst.make_burst(rng, 0, 4, channel, offset_hz=0, snr_db=None, phase=0.3)
+    soft, report, trace = cfe_model.process_burst(samples, 0, 4, 1, 1, 0x800)
+    assert trace["window"] == 0, f"window {trace['window']}"
+    errors = bit_errors(trace, symbols, 0)
+    assert errors == [0, 0, 0], f"bit errors {errors}"
 
 
 def test_guard_pair():
@@ -92,9 +102,9 @@ def test_tie_order():
     assert cfe_model.pick_winner([high, high, high, high, 9, high]) == 4
 
     # check the A1 margin against lane 3
-    words = cfe_model.compare_words([100, 0, 100, 0, 1, 100, 100, 100], 2048)
-    assert words[4] == 4096 and cfe_model.pick_winner(words) == 3
-    words = cfe_model.compare_words([100, 0, 100, 0, 1, 100, 100, 100], 2048, a1=True)
+    words = cfe_model.compare_words([100, 0, 100, 0, 16, 100, 100, 100], 2048)
+    assert words[4] == 4096 and cfe_model.pick_winner(words) == 3, f"words {words}"
+    words = cfe_model.compare_words([100, 0, 100, 0, 16, 100, 100, 100], 2048, a1=True)
     assert words[4] == 0 and cfe_model.pick_winner(words) == 4
 
     # check the all-zero burst and its degenerate training energy

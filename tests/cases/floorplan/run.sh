@@ -1,0 +1,40 @@
+#!/bin/sh
+# Bad-input test of the floorplan and constraint checks
+
+good=$1
+folder=${FLOW_BUILD:-build/flow}/tests
+openroad=${OPENROAD:-openroad}
+missed=0
+
+echo "making bad databases from $good"
+$openroad -no_splash -python -exit tests/cases/floorplan/make_bad.py "$good" "$folder" || exit 1
+
+echo "checking the good database, which must pass"
+if ! $openroad -no_splash -python -exit scripts/check_floorplan.py "$good" > "$folder/good.txt" 2>&1; then
+    echo "MISS good database fails:"; grep FAIL "$folder/good.txt"; missed=1
+fi
+
+for case in turned_sram moved_pin cell_in_halo broken_chain; do
+    echo "checking $case, which must fail"
+    if $openroad -no_splash -python -exit scripts/check_floorplan.py "$folder/$case.odb" \
+        ${FLOW_BUILD:-build/flow}/floorplan.json > "$folder/$case.txt" 2>&1; then
+        echo "MISS $case passed"; missed=1
+    else
+        grep FAIL "$folder/$case.txt" | head -3
+    fi
+done
+
+echo "checking an exception that matches nothing, which must fail"
+CI_MODE=func CI_DB=$good CI_SDC=tests/cases/floorplan/unmatched.sdc \
+    $openroad -no_splash -exit -log "$folder/unmatched.log" flow/ci_checks.tcl > /dev/null 2>&1
+if sed -n '/^ci: reading/,/^ci: constraints checked/p' "$folder/unmatched.log" | grep -q "WARNING STA"; then
+    sed -n '/^ci: reading/,/^ci: constraints checked/p' "$folder/unmatched.log" | grep "WARNING STA" | head -2
+else
+    echo "MISS unmatched constraint raised no warning"; missed=1
+fi
+
+if [ $missed -ne 0 ]; then
+    echo "bad-input test: MISSED"
+    exit 1
+fi
+echo "bad-input test: every bad input failed and the good one passed"
