@@ -3,9 +3,8 @@ Reference model
 
 The reference model computes every soft value and report bit of a burst
 exactly as the block does, from the section *Numerical definition* of the
-specification. It is written in Python 3 with numpy, on integers only, and
-takes about 0.1 s a burst with three rounds. The RTL unit tests and the
-top-level testbench compare against it.
+Manosque-CFE specification. It is written in Python 3 with numpy, on integers
+only. The RTL unit tests and the top-level testbench compare against it.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +55,8 @@ samples without ``smp_first`` are dropped. Add ``--a1`` for the A1 compare.
      - Contents
    * - ``lane[k]``
      - ``frequency_word``, ``start_phase`` (*P*\ :sub:`0`), ``copy`` (words 0 to 155), ``copy_taps`` (words 160 to 166),
-       ``c`` and ``e`` for lags -1 to 5, ``E`` and ``G`` for windows -1 to 1, ``window``, ``Y``, ``residual``
+       ``c`` and ``e`` for lags -1 to 5, ``E`` and ``G`` for windows -1 to 1, ``window`` (the equalizer's
+       window *d*), ``Y``, ``residual`` (*ρ*, in 1/16 of the units of *Y*)
    * - ``words``, ``winner``, ``window``
      - compare word of each lane, the winning lane and its window *d*
    * - ``rounds[r]``
@@ -70,6 +70,9 @@ samples without ``smp_first`` are dropped. Add ``--a1`` for the A1 compare.
      - the captured samples
 
 Complex values are ``[I, Q]`` pairs, and SRAM words are unsigned integers.
+The fitted window *f*, on which the residual is taken, is not written out.
+You find it from ``E``: it starts as 0, and -1 and then 1 replace it only
+with strictly more energy.
 
 Bursts and test cases
 ---------------------
@@ -89,9 +92,11 @@ You regenerate the cases with::
 
     python3 model/gen_cases.py
 
-It writes the same files every time, in about 15 s. ``tests/cases/README.txt``
+It writes the same files every time, in about 40 s. ``tests/cases/README.txt``
 gives the file format, and each case's ``bursts.txt`` describes its bursts
-with the model's winner, window, rounds and last update.
+with the model's winner, window, rounds and last update. After a rerun,
+``git diff --stat tests/cases`` must show no change unless you changed the
+model or the generator on purpose.
 
 .. list-table:: Cases
    :header-rows: 1
@@ -115,11 +120,11 @@ with the model's winner, window, rounds and last update.
      - the same GMSK and 8PSK bursts with a silent guard and with guard noise 30 dB above the burst
    * - ``threshold_equal``, ``threshold_below``, ``threshold_above``
      - 1 each
-     - one GMSK burst whose round-1 \|\ *U*\| (798) is equal to, one below and one above ``THRESHOLD``
+     - one GMSK burst whose round-1 \|\ *U*\| (770) is equal to, one below and one above ``THRESHOLD``
    * - ``equal_residuals``
      - 2
-     - all-zero samples (every word 0, lane 4 wins), and a burst whose lanes 0 to 3 tie at residual 0, so
-       lane 3 wins by the tie order
+     - all-zero samples (every word 0, lane 4 wins), and a burst whose lanes 1 and 2 tie at the lowest
+       residual (3914), so lane 2 wins by the tie order
    * - ``saturated``
      - 2
      - GMSK and 8PSK at an RMS level of 5000, clipped to full scale
@@ -133,33 +138,45 @@ with the model's winner, window, rounds and last update.
      - 264
      - model only: ``winners.txt`` lists the A0 and A1 winners for -400 to +400 Hz in 25 Hz steps
 
+An exact tie of two residuals is rare, and the tie in ``equal_residuals`` is
+found after 26,337 draws. The generator screens the draws with its own
+vectorized copy of the lanes' fit (``lane_residuals``) and confirms the tie
+with the model. It stops with an error if the screen and the model disagree
+at every 64th draw or on the tie itself. If you change the lanes' fit in the
+model, change ``lane_residuals`` with it.
+
 Self-test
 ---------
 
 Run ``python3 model/test_model.py`` (or ``python3 -m pytest model`` where
 pytest is installed). It checks that every training kernel has a periodic
 autocorrelation of 16 at lag 0 and 0 at lags 1 to 6, with the code's cyclic
-head and tail, that the sine table matches its formula, that a noise-free
-burst at zero offset leaves residual 0 in lane 4 and is detected without
-error, that a loud guard leaves the outputs unchanged, and that the compare
-follows the tie order and the A1 margin. It also runs the equalizer, the
-traceback and the soft values of four bursts through direct loops written
-from the specification's formulas and requires equal results, and captures
-a burst from a stimulus with a restart and extra samples.
+head and tail, and that the 129-entry sine table matches its formula. A
+noise-free burst at zero offset must leave lane 4 a residual of at most 64
+and below 1/16 of every other lane's, at four carrier phases, and must be
+detected without error in all three rounds. A strong early path (GMSK, 0.70
+at delay 0 and 0.75 at delay 2) must stay inside the equalizer's window. A
+loud guard must leave the outputs unchanged, and the compare must follow the
+tie order and the A1 margin. The test also runs the equalizer, the traceback
+and the soft values of four bursts through direct loops written from the
+specification's formulas and requires equal results, and captures a burst
+from a stimulus with a restart and extra samples.
 
 Results
 -------
 
-All figures below come from::
+All figures below come from one run of::
 
     python3 model/evaluate.py
 
-with its defaults (seed 2024, 30 bursts a point), in about 30 s. Unless
-stated otherwise the bursts use ``CONTROL`` = 0, ``THRESHOLD`` = 0x200, an
-RMS level of 450 and a silent guard, and the offset is drawn uniformly from
--1200 to +900 Hz. Bits are counted over the 116 (GMSK) or 348 (8PSK) data
-bits of each burst. A soft value's sign counts as a 1 bit when it is
-negative.
+with its defaults (seed 2024, 30 bursts a point), on ``model/cfe_model.py``
+of commit 9d5a749. The run prints every table, writes
+``build/model/evaluation.json``, and took 22 s, 34 ms a burst for the 480
+bursts that it runs through the search and the rounds. Unless stated
+otherwise the bursts use ``CONTROL`` = 0, ``THRESHOLD`` = 0x800 (the reset value), an RMS level of 450
+and a silent guard, and the offset is drawn uniformly from -1200 to +900 Hz.
+Bits are counted over the 116 (GMSK) or 348 (8PSK) data bits of each burst.
+A soft value's sign counts as a 1 bit when it is negative.
 
 Bit errors
 ~~~~~~~~~~
@@ -169,20 +186,20 @@ Random five-tap Rayleigh channels with a decaying profile, timing -1 to +1:
 ==========  ========  ======  ============  =============  ===========
 Modulation  SNR (dB)  Bursts  Round 1 bits  Detected bits  Soft signs
 ==========  ========  ======  ============  =============  ===========
-GMSK        12        30      5.55e-02      0 (of 3480)    8.62e-04
-GMSK        18        30      4.22e-02      0 (of 3480)    0 (of 3480)
-GMSK        24        30      4.66e-02      0 (of 3480)    0 (of 3480)
-GMSK        30        30      9.77e-03      0 (of 3480)    0 (of 3480)
-8PSK        12        30      2.60e-01      2.40e-01       2.41e-01
-8PSK        18        30      1.77e-01      1.68e-01       1.68e-01
-8PSK        24        30      1.43e-01      1.31e-01       1.30e-01
-8PSK        30        30      1.59e-01      1.61e-01       1.60e-01
+GMSK        12        30      1.03e-02      0 (of 3480)    0 (of 3480)
+GMSK        18        30      5.75e-04      0 (of 3480)    0 (of 3480)
+GMSK        24        30      0 (of 3480)   0 (of 3480)    0 (of 3480)
+GMSK        30        30      0 (of 3480)   0 (of 3480)    0 (of 3480)
+8PSK        12        30      1.82e-01      1.76e-01       1.74e-01
+8PSK        18        30      6.85e-02      4.83e-02       4.77e-02
+8PSK        24        30      6.38e-02      6.22e-02       6.24e-02
+8PSK        30        30      2.92e-02      1.99e-02       1.96e-02
 ==========  ========  ======  ============  =============  ===========
 
-GMSK recovers in the later rounds from a winner that is several lanes away.
-8PSK does not, because a burst left more than about 150 Hz off turns by more
-than pi/8 at its ends, and the search rarely lands that close (see *Winner
-compare*).
+GMSK is detected without error at every SNR, and the later rounds remove the
+round-1 errors at 12 and 18 dB. 8PSK still loses many bits. Most of them
+fall in bursts whose offset the search and the rounds leave more than 100 Hz
+off (see below).
 
 Offset error and rounds
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,64 +207,75 @@ Offset error and rounds
 The reported offset against the true offset, over the bursts of the table
 above:
 
-==========  ======  =========  ===========  ===============  ============  ================
-Modulation  Bursts  Mean (Hz)  Spread (Hz)  Median abs (Hz)  Within 50 Hz  Rounds 1 / 2 / 3
-==========  ======  =========  ===========  ===============  ============  ================
-GMSK        120     +1.0       15.3         6.9              99%           3 / 40 / 77
-8PSK        120     +77.5      488.3        193.0            33%           14 / 21 / 85
-==========  ======  =========  ===========  ===============  ============  ================
+==========  ======  =========  ===========  ===============  ============  =============  ================
+Modulation  Bursts  Mean (Hz)  Spread (Hz)  Median abs (Hz)  Within 50 Hz  Beyond 100 Hz  Rounds 1 / 2 / 3
+==========  ======  =========  ===========  ===============  ============  =============  ================
+GMSK        120     +1.0       17.8         5.7              98%           0              22 / 84 / 14
+8PSK        120     +22.1      199.1        13.1             62%           38             57 / 41 / 22
+==========  ======  =========  ===========  ===============  ============  =============  ================
 
-Most bursts run three rounds because the update keeps a noise of about
-1,000 units (16 Hz), twice the default threshold. The half-burst fits are
-correlations with the detected symbols, so with random data every tap
-picks up cross terms of about 1/8 of the main tap.
+Every GMSK burst ends within 100 Hz, and most converge in round 2. 38 of
+the 8PSK bursts end more than 100 Hz off (24 of 30 at 12 dB, 8 at 18 dB, 5 at
+24 dB and 1 at 30 dB), and they hold 82% of the 3198 detected-bit errors.
+28 of them finish after one round, because the update measured on their
+wrongly detected symbols stays within ``THRESHOLD``. The rounds do not pull
+such a burst in, so an 8PSK burst depends on the search landing close to its
+offset.
 
-Winner compare
-~~~~~~~~~~~~~~
+The GMSK spread of 17.8 Hz is set by the threshold. A second run with
+``python3 model/evaluate.py --threshold 0x200`` gives rounds of 6 / 62 / 52
+and a GMSK spread of 14.8 Hz, while 38 of the 8PSK bursts still end beyond
+100 Hz (11 of them after one round).
+
+Winner compare and the A1 margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Eight bursts an offset, GMSK and 8PSK alternately, channel [1, 0.3, 0.1],
 25 dB, RMS 1200. The columns count the bursts in which the nearest lane and
-lane 4 win, without (A0) and with (A1) the margin, at selected offsets:
+lane 4 win, without (A0) and with (A1) the margin. The last two columns
+repeat the bursts without noise, drawn from a generator of their own. At
+selected offsets:
 
-===========  ============  ==========  ==========  =========  =========
-Offset (Hz)  Nearest lane  A0 nearest  A1 nearest  A0 lane 4  A1 lane 4
-===========  ============  ==========  ==========  =========  =========
--1200        0             4/8         4/8         1/8        1/8
--1000        0             4/8         4/8         1/8        1/8
--800         1             0/8         0/8         1/8        1/8
--600         2             2/8         2/8         2/8        2/8
--400         2             0/8         0/8         4/8        4/8
--250         3             2/8         2/8         2/8        2/8
--200         3             2/8         2/8         4/8        4/8
--150         3             0/8         0/8         3/8        4/8
--100         4             2/8         3/8         2/8        3/8
--50          4             4/8         4/8         4/8        4/8
-+0           4             4/8         4/8         4/8        4/8
-+50          4             5/8         5/8         5/8        5/8
-+100         4             2/8         3/8         2/8        3/8
-+150         5             0/8         0/8         1/8        2/8
-+200         5             2/8         2/8         2/8        3/8
-+250         5             1/8         1/8         5/8        5/8
-+400         6             1/8         1/8         3/8        3/8
-+600         6             2/8         2/8         5/8        5/8
-+800         7             4/8         4/8         2/8        2/8
-===========  ============  ==========  ==========  =========  =========
+===========  ============  ==========  ==========  =========  =========  ====================  ===================
+Offset (Hz)  Nearest lane  A0 nearest  A1 nearest  A0 lane 4  A1 lane 4  No noise: A0 nearest  No noise: A1 lane 4
+===========  ============  ==========  ==========  =========  =========  ====================  ===================
+-1200        0             8/8         8/8         0/8        0/8        8/8                   0/8
+-1000        0             5/8         5/8         0/8        0/8        8/8                   0/8
+-800         1             5/8         5/8         0/8        0/8        8/8                   0/8
+-600         2             1/8         1/8         0/8        0/8        8/8                   0/8
+-400         2             7/8         7/8         0/8        0/8        8/8                   0/8
+-300         3             5/8         2/8         0/8        3/8        8/8                   2/8
+-250         3             6/8         1/8         2/8        7/8        8/8                   5/8
+-200         3             6/8         1/8         1/8        6/8        8/8                   8/8
+-150         3             5/8         1/8         3/8        7/8        8/8                   8/8
+-100         4             7/8         8/8         7/8        8/8        8/8                   8/8
+-50          4             4/8         7/8         4/8        7/8        8/8                   8/8
++0           4             7/8         8/8         7/8        8/8        8/8                   8/8
++50          4             5/8         6/8         5/8        6/8        8/8                   8/8
++100         4             5/8         7/8         5/8        7/8        8/8                   8/8
++150         5             7/8         3/8         1/8        5/8        8/8                   8/8
++200         5             5/8         2/8         3/8        6/8        8/8                   8/8
++250         5             3/8         2/8         2/8        3/8        8/8                   2/8
++300         5             6/8         4/8         0/8        2/8        8/8                   1/8
++400         6             3/8         3/8         0/8        3/8        8/8                   0/8
++600         6             4/8         4/8         0/8        0/8        8/8                   0/8
++800         7             8/8         8/8         0/8        0/8        8/8                   0/8
+===========  ============  ==========  ==========  =========  =========  ====================  ===================
 
-The A1 margin moves lane 4 wins up between 100 and 200 Hz, as the
-specification intends, but the A0 compare is far from its intended
-behaviour. Two properties of the lane fit dominate it:
+Without noise the A0 compare picks the nearest lane in every burst at every
+offset of the grid. At 25 dB the noise in the 16-sample residual often
+decides between neighbouring lanes near the middle between them (1 of 8 at
+-600 Hz), and sometimes even close to a lane (4 of 8 at -50 Hz).
 
-* Each lag *m* is correlated over its own samples 66 + *m* to 81 + *m*,
-  while *Y* sums samples 68 to 83. With any offset error,
-  *Y* - 16 *E*\ :sub:`d` is then no least-squares residual and is often
-  negative, so the clamp to 0 makes several lanes tie and the tie order
-  decides.
-* sq12 floors each component after the shift by 4, which rounds positive and
-  negative values differently. At an RMS level of 400 that is about 0.5% of
-  *Y*, against 0.07% for an offset error of 250 Hz.
-
-Because of the second, a noise-free burst leaves exactly 0 in lane 4 only at
-some carrier phases. The self-test uses such phases.
+Without noise A1 makes lane 4 win every burst from -200 to +200 Hz. It
+still wins 5 and 2 of 8 at -250 and +250 Hz, where lane 3 or lane 5 matches
+the offset exactly, and 2 and 1 of 8 at -300 and +300 Hz. The crossover
+therefore lies near 250 Hz, where the specification expects about 210 Hz.
+At 25 dB lane 4 wins 5 to 7 of 8 bursts from
+150 to 200 Hz either side. The evaluation runs the rounds with A0 only, so
+the bit errors of 8PSK bursts that A1 hands to lane 4 from 150 to 250 Hz off
+are not measured. ``tests/cases/a1_margin/winners.txt`` gives the same sweep
+in 25 Hz steps.
 
 8PSK on the flat and the two-path channel
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,31 +285,33 @@ Through the whole chain, at -100 to +100 Hz:
 ========  ========  ======  ============  =============  ==========
 Channel   SNR (dB)  Bursts  Round 1 bits  Detected bits  Soft signs
 ========  ========  ======  ============  =============  ==========
-flat      20        30      1.61e-01      1.45e-01       1.45e-01
-flat      25        30      1.22e-01      1.03e-01       1.03e-01
-flat      30        30      7.76e-02      6.48e-02       6.43e-02
-two-path  20        30      1.18e-01      1.14e-01       1.14e-01
-two-path  25        30      1.01e-01      7.88e-02       7.86e-02
-two-path  30        30      5.24e-02      4.61e-02       4.61e-02
+flat      20        30      3.42e-02      8.91e-03       8.91e-03
+flat      25        30      1.17e-02      3.54e-03       3.54e-03
+flat      30        30      1.05e-03      2.87e-04       2.87e-04
+two-path  20        30      6.85e-02      5.42e-02       5.42e-02
+two-path  25        30      2.21e-02      9.00e-03       9.00e-03
+two-path  30        30      6.03e-03      6.61e-03       6.61e-03
 ========  ========  ======  ============  =============  ==========
 
-Here the search hides the trellis. To see the trellis alone, the same
-channels at 0 Hz are equalized from lane 4's copy with lane 4's own fit:
+To see the trellis alone, the same channels at 0 Hz are equalized from lane
+4's copy with lane 4's own fit:
 
 ========  ========  ======  =============
 Channel   SNR (dB)  Bursts  Detected bits
 ========  ========  ======  =============
-flat      20        30      2.59e-03
-flat      25        30      1.15e-03
+flat      20        30      2.87e-03
+flat      25        30      9.58e-05
 flat      30        30      9.58e-05
 two-path  20        30      4.12e-03
-two-path  25        30      4.89e-03
+two-path  25        30      4.98e-03
 two-path  30        30      3.93e-03
 ========  ========  ======  =============
 
-With the late echo left to decision feedback, the two-path channel stays
-near 4e-3 as the SNR rises, while the flat channel falls to 1e-4 at 30 dB.
-That is the known weakness of the 8-state trellis.
+At 30 dB the flat channel falls to 2.87e-04 through the chain and to
+9.58e-05 (1 bit of 10,440) from lane 4 alone. The two-path channel stays
+near 4e-03 from lane 4 alone at every SNR and ends at 6.61e-03 through the
+chain, because its late echo is left to decision feedback. That is the known
+weakness of the 8-state trellis.
 
 8PSK at +125 Hz
 ~~~~~~~~~~~~~~~
@@ -296,19 +326,18 @@ bursts:
 =====  ======  =========  ==============  =============  =============  ==============  ==============
 Burst  Winner  Round-1 U  Tap turn (deg)  Misfit 1 (dB)  Misfit 2 (dB)  Branch error 1  Branch error 2
 =====  ======  =========  ==============  =============  =============  ==============  ==============
-0      7       -1023      -0.7            -24.2          -19.5          208             240
-1      2       +2664      +0.3            -23.8          -19.6          271             259
-2      3       +998       +2.2            -27.5          -19.0          228             251
-3      1       +1328      +0.5            -26.1          -14.0          295             323
-4      7       -1564      -0.1            -23.9          -14.2          311             358
-5      7       +1669      -1.1            -25.1          -15.8          296             333
+0      4       +7852      -1.4            -33.1          -35.4          60              17
+1      5       -7182      +0.2            -29.0          -35.0          63              14
+2      4       +8285      -0.9            -28.8          -33.4          75              15
+3      4       +8138      -0.4            -28.8          -33.8          69              14
+4      4       +6893      +0.2            -34.7          -34.8          68              16
+5      4       +7994      +0.7            -30.1          -33.6          73              16
 =====  ======  =========  ==============  =============  =============  ==============  ==============
 
-Over the 20 bursts the round-2 taps turn by +0.1 degrees on average, so the
-shared mid-burst reference holds, where separate references would turn them
-by about 13 degrees. The misfit grows from -28.6 dB to -15.9 dB, and the
-branch error from 170 to 213, below round 1's in only 2 of 20 bursts. The
-refit's cross terms cost more than the corrected offset gains.
+Over the 20 bursts the round-2 taps turn by -0.2 degrees on average, so the
+mid-burst reference holds. The misfit improves from -30.9 dB to -34.5 dB,
+and the branch error falls from 64 to 14, below round 1's in 20 of 20
+bursts.
 
 Guard energy
 ~~~~~~~~~~~~
@@ -316,3 +345,17 @@ Guard energy
 Twenty bursts, GMSK and 8PSK, each run with a silent guard and with guard
 noise 30 dB above the burst, give equal soft words and reports in all 20.
 The model reads no guard sample, so this holds for every burst.
+
+Before the correction
+~~~~~~~~~~~~~~~~~~~~~
+
+The same evaluation on the model of commit ee8f789 (with its own
+``evaluate.py`` and ``burst.py``, ``THRESHOLD`` 0x200) showed a winner compare
+close to random (the nearest lane won 0 to 5 of 8 bursts) and round-2 taps
+with a misfit of -15.9 dB against round 1's -28.6 dB. The lane residual is
+now taken sample by sample on one fixed window, the phase is rounded onto a
+129-entry table, and the refit corrects the round's taps with the remaining
+error. 8PSK on the flat channel at 30 dB went from 6.48e-02 to 2.87e-04
+detected-bit error rate, and round 2's branch error at +125 Hz from below
+round 1's in 2 of 20 bursts to 20 of 20. The GMSK offset spread went from 15.3 Hz to 17.8 Hz, because
+``THRESHOLD`` now resets to 0x800.

@@ -17,6 +17,7 @@ import cfe_model  # noqa: E402
 
 THRESHOLD = 0x800
 HERTZ_PER_UNIT = burst.SYMBOL_RATE / (1 << 24)
+MODEL_TIME = {"bursts": 0, "seconds": 0.0}
 
 
 def soft_bits(values):
@@ -27,10 +28,18 @@ def errors(received, sent):
     return sum(a != b for a, b in zip(received, sent))
 
 
+def timed_model(samples, mod, tsc, control):
+    start = time.time()
+    outputs = cfe_model.process_burst(samples, mod, tsc, 1, control, THRESHOLD)
+    MODEL_TIME["seconds"] += time.time() - start
+    MODEL_TIME["bursts"] += 1
+    return outputs
+
+
 def run_burst(rng, mod, snr, offset, channel, timing=0, guard=None, rms=450.0, control=0):
     tsc = int(rng.integers(0, 8))
     samples, symbols = burst.make_burst(rng, mod, tsc, channel, offset, timing, snr, guard, rms)
-    soft, report, trace = cfe_model.process_burst(samples, mod, tsc, 1, control, THRESHOLD)
+    soft, report, trace = timed_model(samples, mod, tsc, control)
     sent = burst.transmitted_bits(symbols, mod)
     last = trace["rounds"][-1]
     return {
@@ -66,6 +75,7 @@ def error_rates(rng, bursts):
     rows = []
     offsets = {0: [], 1: []}
     rounds = {0: [0, 0, 0], 1: [0, 0, 0]}
+    records = {0: [], 1: []}
     for mod in (0, 1):
         for snr in (12, 18, 24, 30):
             totals = {"bits": 0, "hard": 0, "soft": 0, "first": 0}
@@ -76,6 +86,8 @@ def error_rates(rng, bursts):
                     totals[key] += result[key]
                 offsets[mod].append(result["offset_error"])
                 rounds[mod][result["rounds"] - 1] += 1
+                records[mod].append({"snr": snr, "hard": result["hard"], "offset_error": result["offset_error"],
+                                     "rounds": result["rounds"], "winner": result["winner"]})
             rows.append(["8PSK" if mod else "GMSK", snr, bursts, rate(totals["first"], totals["bits"]),
                          rate(totals["hard"], totals["bits"]), rate(totals["soft"], totals["bits"])])
     print(table(["Modulation", "SNR (dB)", "Bursts", "Round 1 bits", "Detected bits", "Soft signs"], rows))
@@ -86,38 +98,67 @@ def error_rates(rng, bursts):
         values = np.array(offsets[mod])
         rows.append(["8PSK" if mod else "GMSK", len(values), f"{np.mean(values):+.1f}", f"{np.std(values):.1f}",
                      f"{np.median(np.abs(values)):.1f}", f"{np.mean(np.abs(values) <= 50) * 100:.0f}%",
-                     f"{rounds[mod][0]} / {rounds[mod][1]} / {rounds[mod][2]}"])
+                     f"{np.sum(np.abs(values) > 100)}", f"{rounds[mod][0]} / {rounds[mod][1]} / {rounds[mod][2]}"])
     print(table(["Modulation", "Bursts", "Mean (Hz)", "Spread (Hz)", "Median abs (Hz)", "Within 50 Hz",
-                 "Rounds 1 / 2 / 3"], rows))
+                 "Beyond 100 Hz", "Rounds 1 / 2 / 3"], rows))
     print()
-    return {"offset_error": {m: list(map(float, offsets[m])) for m in offsets}, "rounds": rounds}
+
+    # share the detected-bit errors between bursts left near and far off
+    for mod in (0, 1):
+        far = [r for r in records[mod] if abs(r["offset_error"]) > 100]
+        total = sum(r["hard"] for r in records[mod])
+        single = sum(r["rounds"] == 1 for r in far)
+        if total:
+            share = f"with {sum(r['hard'] for r in far) / total * 100:.0f}% of the {total} detected-bit errors"
+        else:
+            share = "no detected-bit errors in any burst"
+        print(f"{'8PSK' if mod else 'GMSK'}: {len(far)} bursts end more than 100 Hz off, {single} of them after one "
+              f"round, {share}")
+        for snr in (12, 18, 24, 30):
+            count = sum(abs(r["offset_error"]) > 100 for r in records[mod] if r["snr"] == snr)
+            print(f"  {snr} dB: {count} of {bursts} more than 100 Hz off")
+    print()
+    return {"offset_error": {m: list(map(float, offsets[m])) for m in offsets}, "rounds": rounds, "bursts": records}
 
 
 # Winner compare across the grid
 
-def winner_sweep(rng, bursts):
+def compare_both(samples, mod, tsc):
+    fits, _, _, _, winner = cfe_model.search(samples[:, 0], samples[:, 1], mod, tsc)
+    residuals = [fit["residual"] for fit in fits]
+    return winner, cfe_model.pick_winner(cfe_model.compare_words(residuals, fits[4]["training_energy"], True))
+
+
+def winner_sweep(rng, quiet_rng, bursts):
     rows = []
     summary = []
     for offset in range(-1200, 901, 50):
-        counts = {"a0_lane4": 0, "a1_lane4": 0, "a0_near": 0, "a1_near": 0}
+        counts = {"a0_lane4": 0, "a1_lane4": 0, "a0_near": 0, "a1_near": 0, "quiet_a0_near": 0, "quiet_a1_lane4": 0}
         nearest = min(range(8), key=lambda lane: abs(cfe_model.lane_hypothesis(lane) * HERTZ_PER_UNIT - offset))
         for index in range(bursts):
             mod = index % 2
             tsc = int(rng.integers(0, 8))
             channel = burst.fixed_channel([1.0, 0.3, 0.1, 0.0, 0.0], rng)
             samples, _ = burst.make_burst(rng, mod, tsc, channel, float(offset), 0, 25.0, None, 1200.0)
-            fits, _, _, words, winner = cfe_model.search(samples[:, 0], samples[:, 1], mod, tsc)
-            residuals = [fit["residual"] for fit in fits]
-            a1_winner = cfe_model.pick_winner(cfe_model.compare_words(residuals, fits[4]["training_energy"], True))
+            winner, a1_winner = compare_both(samples, mod, tsc)
             counts["a0_lane4"] += winner == 4
             counts["a1_lane4"] += a1_winner == 4
             counts["a0_near"] += winner == nearest
             counts["a1_near"] += a1_winner == nearest
+
+            # repeat without noise from a generator of its own, so the other figures keep their draws
+            quiet_channel = burst.fixed_channel([1.0, 0.3, 0.1, 0.0, 0.0], quiet_rng)
+            samples, _ = burst.make_burst(quiet_rng, mod, tsc, quiet_channel, float(offset), 0, None, None, 1200.0)
+            winner, a1_winner = compare_both(samples, mod, tsc)
+            counts["quiet_a0_near"] += winner == nearest
+            counts["quiet_a1_lane4"] += a1_winner == 4
         summary.append({"offset": offset, "nearest": nearest, **counts})
         if offset % 100 == 0 or abs(offset) <= 250:
             rows.append([f"{offset:+d}", nearest, f"{counts['a0_near']}/{bursts}", f"{counts['a1_near']}/{bursts}",
-                         f"{counts['a0_lane4']}/{bursts}", f"{counts['a1_lane4']}/{bursts}"])
-    print(table(["Offset (Hz)", "Nearest lane", "A0 nearest", "A1 nearest", "A0 lane 4", "A1 lane 4"], rows))
+                         f"{counts['a0_lane4']}/{bursts}", f"{counts['a1_lane4']}/{bursts}",
+                         f"{counts['quiet_a0_near']}/{bursts}", f"{counts['quiet_a1_lane4']}/{bursts}"])
+    print(table(["Offset (Hz)", "Nearest lane", "A0 nearest", "A1 nearest", "A0 lane 4", "A1 lane 4",
+                 "No noise: A0 nearest", "No noise: A1 lane 4"], rows))
     print()
     return summary
 
@@ -241,7 +282,7 @@ def guard_check(rng, bursts):
         for guard in (None, 30.0):
             samples, _ = burst.make_burst(np.random.default_rng(seed), mod, tsc, channel, offset, 0, 18.0, guard,
                                           450.0, symbols=symbols)
-            soft, report, _ = cfe_model.process_burst(samples, mod, tsc, 1, 0, THRESHOLD)
+            soft, report, _ = timed_model(samples, mod, tsc, 0)
             outputs.append((soft, report))
         equal += outputs[0] == outputs[1]
     print(f"guard +30 dB against a silent guard: {equal} of {bursts} bursts give equal soft words and reports\n")
@@ -249,20 +290,25 @@ def guard_check(rng, bursts):
 
 
 def main():
+    global THRESHOLD
     parser = argparse.ArgumentParser(description="evaluate the reference model")
     parser.add_argument("--bursts", type=int, default=30, help="bursts a point of the error-rate tables")
     parser.add_argument("--seed", type=int, default=2024)
+    parser.add_argument("--threshold", type=lambda text: int(text, 0), default=THRESHOLD,
+                        help="THRESHOLD for every burst (default 0x800, the reset value)")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "build",
                                                       "model", "evaluation.json"))
     arguments = parser.parse_args()
+    THRESHOLD = arguments.threshold
     rng = np.random.default_rng(arguments.seed)
     start = time.time()
     results = {}
 
+    print(f"THRESHOLD 0x{THRESHOLD:x}, seed {arguments.seed}\n")
     print("Bit errors, offset error and rounds (random channels, -1200 to +900 Hz, timing -1 to +1)\n")
     results["rates"] = error_rates(rng, arguments.bursts)
     print("Winner compare across the grid (25 dB, RMS 1200)\n")
-    results["winner"] = winner_sweep(rng, 8)
+    results["winner"] = winner_sweep(rng, np.random.default_rng(arguments.seed + 1), 8)
     print("8PSK on the flat and the two-path channel (-100 to +100 Hz, then 0 Hz in lane 4 alone)\n")
     results["channels"] = channel_loss(rng, arguments.bursts)
     print("8PSK at +125 Hz, three rounds (25 dB)\n")
@@ -272,6 +318,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.normpath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
         json.dump(results, handle, indent=1, default=int)
+    print(f"model: {MODEL_TIME['bursts']} whole bursts, {MODEL_TIME['seconds'] / MODEL_TIME['bursts'] * 1000:.0f} ms "
+          f"a burst")
     print(f"evaluate: {time.time() - start:.0f} s, figures in {os.path.normpath(arguments.out)}")
     return 0
 

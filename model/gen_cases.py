@@ -186,24 +186,81 @@ def threshold_cases():
     return cases
 
 
-def tie_order_differs(trace):
-    residuals = [lane["residual"] for lane in trace["lane"]]
+def lane_residuals(samples, mod, tsc, lanes=8):
+    """Residual of every lane and lane 4's training energy, all lanes at once."""
+    words = np.array([cfe_model.frequency_word(mod, lane, 0) for lane in range(lanes)], dtype=np.int64)
+    y_i, y_q, _ = cfe_model.derotate(samples[:, 0], samples[:, 1], words[:, None])
+    training = slice(cfe_model.ENERGY_START, cfe_model.ENERGY_START + 16)
+    y_i = y_i[:, training]
+    y_q = y_q[:, training]
+
+    # correlate every lag on the fixed window
+    kernel = cfe_model.kernel_values(tsc)
+    shifted = np.array([[kernel[(i + 2 - m) % 16] for i in range(16)] for m in cfe_model.LAGS], dtype=np.int64)
+    taps_i = (y_i @ shifted.T + 8) >> 4
+    taps_q = (y_q @ shifted.T + 8) >> 4
+    energy = cfe_model.sq12(taps_i, taps_q)
+
+    # pick the fitted window, nominal timing first
+    captured = {d: energy[:, d + 1:d + 6].sum(axis=1) for d in cfe_model.WINDOWS}
+    fitted = np.zeros(lanes, dtype=np.int64)
+    for challenger in (-1, 1):
+        best = np.choose(fitted + 1, [captured[-1], captured[0], captured[1]])
+        fitted = np.where(captured[challenger] > best, challenger, fitted)
+
+    # sum the rounded error of each window's fit
+    bits = cfe_model.code_bits(tsc)
+    samples_used = range(cfe_model.ENERGY_START, cfe_model.ENERGY_START + 16)
+    residual = {}
+    for d in cfe_model.WINDOWS:
+        values = np.array([[1 - 2 * bits[u - d - j - cfe_model.TRAINING_START] for j in range(5)] for u in samples_used],
+                          dtype=np.int64)
+        error_i = cfe_model.saturate_array((y_i - taps_i[:, d + 1:d + 6] @ values.T + 2) >> 2, 12)
+        error_q = cfe_model.saturate_array((y_q - taps_q[:, d + 1:d + 6] @ values.T + 2) >> 2, 12)
+        residual[d] = np.sum(error_i ** 2 + error_q ** 2, axis=1)
+    chosen = np.choose(fitted + 1, [residual[-1], residual[0], residual[1]])
+    return [int(value) for value in chosen], int(np.sum(cfe_model.sq12(y_i[4], y_q[4])))
+
+
+def tie_order_differs(residuals, winner, lane4_energy):
     lowest = min(residuals)
     tied = [lane for lane, value in enumerate(residuals) if value == lowest]
-    return len(tied) > 1 and 4 not in tied and trace["winner"] != min(tied) and trace["lane"][4]["Y"] > 0
+    return len(tied) > 1 and 4 not in tied and winner != min(tied) and lane4_energy > 0
+
+
+def traced_tie(trace):
+    return tie_order_differs([lane["residual"] for lane in trace["lane"]], trace["winner"], trace["lane"][4]["Y"])
 
 
 def equal_residuals():
     case = Case("equal_residuals", control=0)
     case.add(np.zeros((156, 2), dtype=np.int64), 0, 0, 1, note="all-zero samples, every word 0, lane 4 wins")
     rng = case_rng(case.name)
+    draws = 0
     while True:
         offset = float(rng.choice([-750.0, -625.0, 500.0, 625.0, 750.0]) + rng.uniform(-60, 60))
         samples, mod, tsc, note = random_burst(rng, offset=offset, snr=30.0, timing=0,
                                                channel=burst.fixed_channel([1.0, 0.2, 0.0, 0.0, 0.0], rng))
+        draws += 1
+
+        # screen with the vectorized fit, because a tie takes tens of thousands of draws
+        residuals, lane4_energy = lane_residuals(samples, mod, tsc)
+
+        # compare the screen with the model every 64th draw, so that a change to the fit stops the run
+        if draws % 64 == 1:
+            fits = cfe_model.search(samples[:, 0], samples[:, 1], mod, tsc)[0]
+            if residuals != [fit["residual"] for fit in fits] or lane4_energy != fits[4]["training_energy"]:
+                raise RuntimeError(f"equal_residuals: screen differs from the model at draw {draws}")
+        winner = cfe_model.pick_winner(cfe_model.compare_words(residuals, lane4_energy))
+        if not tie_order_differs(residuals, winner, lane4_energy):
+            continue
+
+        # confirm with the model itself
         trace = cfe_model.process_burst(samples, mod, tsc, 0, 0, case.threshold)[2]
-        if tie_order_differs(trace):
-            break
+        if not traced_tie(trace):
+            raise RuntimeError(f"equal_residuals: screen found a tie that the model does not at draw {draws}")
+        break
+    print(f"gen_cases: equal_residuals: tie found after {draws} draws")
     residuals = [lane["residual"] for lane in trace["lane"]]
     tied = [lane for lane, value in enumerate(residuals) if value == min(residuals)]
     case.add(samples, mod, tsc, 2, note=f"{note}, lanes {tied} tie, lane {trace['winner']} wins by the tie order")
@@ -251,11 +308,10 @@ def a1_margin(root):
             for seed in range(4):
                 samples, _ = burst.make_burst(rng, mod, seed, burst.fixed_channel([1.0, 0.3, 0.1, 0, 0], rng),
                                               float(offset), 0, 25.0, None, 1200.0)
-                a0 = cfe_model.process_burst(samples, mod, seed, 0, 0, DEFAULT_THRESHOLD)[2]
-                words = a0["words"]
-                a1_words = cfe_model.compare_words([lane["residual"] for lane in a0["lane"]], a0["lane"][4]["Y"], True)
+                fits, _, _, words, a0_winner = cfe_model.search(samples[:, 0], samples[:, 1], mod, seed)
+                a1_words = cfe_model.compare_words([fit["residual"] for fit in fits], fits[4]["training_energy"], True)
                 a1 = cfe_model.pick_winner(a1_words)
-                lines.append(f"{offset:+5d} {mod} {seed} {a0['winner']} {a1} {','.join(map(str, words))} "
+                lines.append(f"{offset:+5d} {mod} {seed} {a0_winner} {a1} {','.join(map(str, words))} "
                              f"{','.join(map(str, a1_words))}")
     with open(os.path.join(directory, "winners.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
