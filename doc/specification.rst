@@ -435,7 +435,10 @@ SRAMs, clock gates and synchronizers stand behind the wrappers ``cfe_sram``,
 ``cfe_clock_gate``, ``cfe_sync`` and ``cfe_reset_sync``. The SRAM wrapper
 ties ``A_DLY`` high, ties the BIST inputs inactive, ties ``A_BM`` high
 because every write is a whole word, and registers ``A_DOUT``, so a read
-returns its word two cycles after the address.
+returns its word two cycles after the address. A lane reads its frequency
+word once at the start of a derotation and then relies on ``A_DOUT`` holding
+it through the derotation's writes, which the macro's datasheet gives as a
+plain write (read enable low), as distinct from a write-through.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -447,7 +450,7 @@ returns its word two cycles after the address.
      - 0 to 155: I in 23:12, Q in 11:0
      - one burst each
    * - Copy 0 to ``LANES`` - 1
-     - 0 to 155: *y*\ [*n*], I in 31:16, Q in 15:0; 160 to 166: *c*\ [-1] to *c*\ [5]
+     - 0 to 155: *y*\ [*n*], I in 31:16, Q in 15:0; 160 to 166: *c*\ [-1] to *c*\ [5]; 167: *W* during a derotation; 168 to 173: window sums
      - derotated burst and fit of one lane
    * - Traceback
      - 0 to 147: 8 predecessors of 3 bits; the rest at the unit's choice
@@ -487,7 +490,7 @@ Capture to lanes and sequencer
      - pulse: broadcast the named bank once
    * - ``bc_valid``, ``bc_index[7:0]``, ``bc_sample[23:0]``
      - capture
-     - broadcast stream, one sample every second cycle, index 0 to 155
+     - broadcast stream, one sample every fourth cycle, index 0 to 155
    * - ``bc_done``
      - capture
      - pulse after the last sample of a broadcast has left
@@ -602,11 +605,11 @@ Schedule
 
    * - Phase
      - Core cycles
-   * - Search: broadcast and derotation, 2 cycles a sample
-     - 330
-   * - Search: 7 correlation passes of 16 reads, residual
-     - 150
-   * - Search: winner compare, 9 divisions of 17 cycles and the scan
+   * - Search: broadcast and derotation, 4 cycles a sample
+     - 640
+   * - Search: fit, training energy, 7 correlation passes, window sums and decisions, residual
+     - 450
+   * - Search: winner compare, one division of 17 cycles a lane and the scan (173 measured)
      - 180
    * - Round: equalize, 148 symbols of 11 cycles
      - 1,630
@@ -617,9 +620,15 @@ Schedule
    * - Round: offset update and refitted taps
      - 60
    * - Round: second derotation (not after the last round)
-     - 330
+     - 640
    * - Total, search and three rounds
-     - 8,070
+     - 9,300
+
+Each lane has one multiplier for the four products of a sample, so the
+broadcast gives one sample every four cycles. The fit keeps its window sums in
+the copy SRAM (words 168 to 173) and takes 444 cycles from ``fit_start`` to
+``fit_done``. The measured figures are those of the lane and winner unit
+testbenches at ``LANES`` = 8.
 
 The equalizer evaluates all predecessors of one new state in a cycle, so
 eight states take eight cycles. A state's new path metric must reach the

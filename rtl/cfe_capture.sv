@@ -74,7 +74,7 @@ module cfe_capture (
 
     // Broadcast reads
     logic       read_active;
-    logic       read_phase;
+    logic [1:0] read_phase;
     logic       read_bank;
     logic [7:0] read_index;
     logic       read_issue;
@@ -209,23 +209,23 @@ module cfe_capture (
         end
     end
 
-    // Step the broadcast, one read every second cycle
-    assign read_issue = read_active && !read_phase;
+    // Step the broadcast, one read every fourth cycle
+    assign read_issue = read_active && read_phase == 2'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_active <= 1'b0;
-            read_phase  <= 1'b0;
+            read_phase  <= 2'd0;
             read_bank   <= 1'b0;
             read_index  <= 8'd0;
         end else if (bc_start) begin
             read_active <= 1'b1;
-            read_phase  <= 1'b0;
+            read_phase  <= 2'd0;
             read_bank   <= bc_bank;
             read_index  <= 8'd0;
         end else if (read_active) begin
-            read_phase <= !read_phase;
-            if (read_phase) begin
+            read_phase <= read_phase + 2'd1;
+            if (read_phase == 2'd3) begin
                 read_index <= read_index + 8'd1;
             end
             if (read_issue && read_index == LAST_INDEX) begin

@@ -27,24 +27,51 @@ module cfe_lane #(
     localparam logic [23:0] BASE_GMSK = 24'h400000 + OFFSET_WORD;
     localparam logic [23:0] BASE_8PSK = 24'h300000 + OFFSET_WORD;
 
-    // Fit sequence phases
-    localparam logic [1:0] FIT_IDLE = 2'd0;
-    localparam logic [1:0] FIT_PASSES = 2'd1;
-    localparam logic [1:0] FIT_WINDOWS = 2'd2;
-    localparam logic [1:0] FIT_RESIDUAL = 2'd3;
+    // Copy words besides y[n] and c[m]
+    localparam logic [7:0] FREQUENCY_WORD = 8'd167;
+    localparam logic [7:0] LAST_SAMPLE = 8'd155;
 
-    // Read tag bits, carried along with each fit read
-    localparam int TAG_CORRELATE = 0;
-    localparam int TAG_SQUARE = 1;
-    localparam int TAG_WINDOW = 2;
-    localparam int TAG_RESIDUAL = 3;
-    localparam int TAG_FIRST = 4;
-    localparam int TAG_SECOND = 5;
-    localparam int TAG_LAST = 6;
-    localparam int TAG_SUBTRACT = 7;
-    localparam int TAG_SAMPLE_FIRST = 8;
-    localparam int TAG_SAMPLE_LAST = 9;
-    localparam int TAG_BITS = 10;
+    // Fit phases
+    localparam logic [2:0] FIT_IDLE = 3'd0;
+    localparam logic [2:0] FIT_ENERGY = 3'd1;
+    localparam logic [2:0] FIT_CORRELATE = 3'd2;
+    localparam logic [2:0] FIT_WINDOWS = 3'd3;
+    localparam logic [2:0] FIT_DECIDE = 3'd4;
+    localparam logic [2:0] FIT_RESIDUAL = 3'd5;
+
+    // Operations, carried with each fit slot to the cycle its read word arrives
+    localparam logic [3:0] OP_NONE = 4'd0;
+    localparam logic [3:0] OP_COPY = 4'd1;
+    localparam logic [3:0] OP_SQUARE = 4'd2;
+    localparam logic [3:0] OP_ADD = 4'd3;
+    localparam logic [3:0] OP_ENERGY = 4'd4;
+    localparam logic [3:0] OP_CORRELATE = 4'd5;
+    localparam logic [3:0] OP_WRITE = 4'd6;
+    localparam logic [3:0] OP_LOAD = 4'd7;
+    localparam logic [3:0] OP_FIT = 4'd8;
+    localparam logic [3:0] OP_SUBTRACT = 4'd9;
+    localparam logic [3:0] OP_NEAR = 4'd10;
+    localparam logic [3:0] OP_WINDOW = 4'd11;
+    localparam logic [3:0] OP_ERROR = 4'd12;
+    localparam logic [3:0] OP_ROUND = 4'd13;
+    localparam logic [3:0] OP_RESIDUAL_Q = 4'd14;
+    localparam logic [3:0] OP_RESIDUAL = 4'd15;
+
+    // Accumulator operands
+    localparam logic [1:0] BASE_ACCUMULATOR = 2'd0;
+    localparam logic [1:0] BASE_ZERO = 2'd1;
+    localparam logic [1:0] BASE_RESIDUAL = 2'd2;
+    localparam logic [1:0] BASE_CONSTANT = 2'd3;
+    localparam logic [1:0] ADDEND_PRODUCT = 2'd0;
+    localparam logic [1:0] ADDEND_PAIR = 2'd1;
+    localparam logic [1:0] ADDEND_WORD = 2'd2;
+    localparam logic [1:0] ADDEND_SIXTEENTH = 2'd3;
+
+    typedef struct packed {
+        logic [3:0] op;
+        logic       first;
+        logic       negate;
+    } slot_t;
 
     // Kernel bits 0 to 15 are code bits 5 to 20
     function automatic logic [15:0] training_kernel(input logic [2:0] tsc);
@@ -86,107 +113,74 @@ module cfe_lane #(
 
     logic        derotating;
     logic [1:0]  setup_count;
-    logic [23:0] frequency;
     logic [24:0] phase;
     logic [24:0] phase_a;
     logic [24:0] phase_b;
     logic        phase_subtract;
     logic [24:0] phase_sum;
     logic        sample_take;
-    logic        rotate_first;
-    logic        rotate_second;
-    logic        write_sample;
+    logic [6:1]  rotate;
     logic [9:0]  rounded_phase;
     logic [1:0]  quadrant;
     logic [6:0]  table_index;
-    logic [7:0]  mirror_index;
-    logic        mirror_negative;
-    logic        mirror_is_sine;
-    logic [7:0]  sample_address;
-    logic [7:0]  result_address;
     logic [7:0]  sine_index;
     logic [10:0] sine_value;
-    logic signed [11:0] table_positive;
-    logic signed [11:0] table_negative;
-    logic signed [11:0] table_signed;
-    logic signed [11:0] table_opposite;
-    logic               table_negate;
-    logic               table_is_sine;
+    logic        table_negate;
 
-    logic signed [11:0] x_operand;
-    logic signed [11:0] y_operand;
-    logic signed [11:0] x_scale;
-    logic signed [11:0] y_scale;
-    logic [27:0]        x_save;
-    logic [27:0]        x_carry;
-    logic [27:0]        y_save;
-    logic [27:0]        y_carry;
-    logic [27:0]        x_save_base;
-    logic [27:0]        x_carry_base;
-    logic [27:0]        y_save_base;
-    logic [27:0]        y_carry_base;
-    logic [27:0]        x_save_next;
-    logic [27:0]        x_carry_next;
-    logic [27:0]        y_save_next;
-    logic [27:0]        y_carry_next;
-    logic [23:0]        x_value;
-    logic [23:0]        y_value;
-    logic [27:0]        product_total;
-    logic [27:0]        total_save;
-    logic [27:0]        total_carry;
-    logic [27:0]        total_save_last;
-    logic [27:0]        total_carry_last;
-    logic               product_enable;
-    logic               product_clear;
+    logic signed [11:0] pair_i;
+    logic signed [11:0] pair_q;
+    logic signed [11:0] table_value;
+    logic               operand_q;
+    logic signed [11:0] multiplier_operand;
+    logic signed [11:0] copy_i;
+    logic signed [11:0] copy_q;
+    logic signed [11:0] error_i;
+    logic signed [11:0] error_q;
+    logic [23:0]        product_next;
+    logic [23:0]        product;
 
-    logic [1:0]          fit_phase;
-    logic [3:0]          outer_count;
-    logic [3:0]          inner_count;
-    logic [2:0]          c_count;
-    logic                issue;
-    logic                c_write;
-    logic                hub_read;
-    logic [7:0]          fit_address;
-    logic [1:0]          window_code;
-    logic [3:0]          kernel_index;
-    logic [15:0]         kernel;
-    logic [TAG_BITS-1:0] issue_tag;
-    logic [TAG_BITS-1:0] tag_issue;
-    logic [TAG_BITS-1:0] tag_macro;
-    logic [TAG_BITS-1:0] tag_data;
-    logic [TAG_BITS-1:0] tag_operand;
-    logic [TAG_BITS-1:0] tag_product;
-    logic [TAG_BITS-1:0] tag_sum;
+    logic        step_enable;
+    logic [1:0]  step_base;
+    logic [1:0]  step_addend;
+    logic        step_negate;
+    logic        step_dual;
+    logic        accumulate;
+    logic [3:0]  base_select;
+    logic [3:0]  addend_select;
+    logic        negate;
+    logic        negate_high;
+    logic        dual;
+    logic [39:0] accumulator;
+    logic [39:0] base;
+    logic [39:0] addend;
+    logic        gap_a;
+    logic        gap_b;
+    logic [40:0] sum_gapped;
+    logic [39:0] sum;
 
-    logic [15:0]        read_i;
-    logic [15:0]        read_q;
-    logic               square_load;
-    logic               error_load;
-    logic signed [19:0] correlation_i;
-    logic signed [19:0] correlation_q;
-    logic signed [19:0] correlation_i_base;
-    logic signed [19:0] correlation_q_base;
-    logic signed [19:0] term_i;
-    logic signed [19:0] term_q;
-
-    logic [25:0] trial_energy;
-    logic [24:0] trial_head;
-    logic [25:0] fitted_energy;
-    logic [24:0] window_head;
+    logic [2:0]  fit_phase;
+    logic [3:0]  outer_count;
+    logic [4:0]  inner_count;
+    logic [15:0] kernel;
+    logic [3:0]  kernel_index;
+    logic        stall;
+    logic        issue;
+    logic        issue_read;
+    logic        group_end;
+    logic        phase_end;
+    logic [7:0]  fit_address;
+    slot_t       slot;
+    slot_t       tag_issue;
+    slot_t       tag_macro;
+    slot_t       tag_data;
+    logic [3:0]  write_count;
     logic [1:0]  fitted;
-    logic [27:0] larger_test;
-    logic [27:0] near_test;
-    logic        larger;
-    logic        near;
-    logic        head_larger;
-    logic [2:0]  decide_count;
     logic [1:0]  decide_code;
-    logic        decide_round;
-    logic        replace;
-    logic        replace_step;
-    logic [1:0]  update_code;
-    logic        update_round;
+    logic        near;
 
+    logic [15:0] read_i;
+    logic [15:0] read_q;
+    logic        hub_read;
     logic        sram_read;
     logic        sram_write;
     logic [7:0]  sram_address;
@@ -197,7 +191,7 @@ module cfe_lane #(
     // Phase adder, shared by the frequency latch, the P0 steps and the phase steps
     always_comb begin
         phase_a = phase;
-        phase_b = {frequency, 1'b0};
+        phase_b = {read_data[23:0], 1'b0};
         phase_subtract = 1'b0;
         if (derotate_start) begin
             phase_a = {1'b0, lane_mod ? BASE_8PSK : BASE_GMSK};
@@ -224,9 +218,8 @@ module cfe_lane #(
     // holds -147 W modulo 2^25 and bits 24:1 start at P0. Each sample then adds 2 W.
     always_ff @(posedge clk) begin
         if (derotate_start) begin
-            frequency <= phase_sum[23:0];
             phase <= {1'b0, phase_sum[23:0]};
-        end else if (setup_count != 2'd0 || sample_take) begin
+        end else if (setup_count != 2'd0 || rotate[3]) begin
             phase <= phase_sum;
         end
     end
@@ -234,6 +227,7 @@ module cfe_lane #(
     // The phase steps once for each accepted sample, so the broadcast must deliver
     // the samples in index order, and its first bc_valid may come no earlier than
     // 4 cycles after derotate_start, when the third P0 step has been written.
+    // Samples must be at least 4 cycles apart.
     assign sample_take = bc_valid & derotating;
 
     // Derotation control
@@ -241,13 +235,9 @@ module cfe_lane #(
         if (!rst_n) begin
             derotating <= 1'b0;
             setup_count <= 2'd0;
-            rotate_first <= 1'b0;
-            rotate_second <= 1'b0;
-            write_sample <= 1'b0;
+            rotate <= '0;
         end else begin
-            rotate_first <= sample_take;
-            rotate_second <= rotate_first;
-            write_sample <= rotate_second;
+            rotate <= {rotate[5:1], sample_take};
             if (derotate_start) begin
                 derotating <= 1'b1;
                 setup_count <= 2'd3;
@@ -255,190 +245,324 @@ module cfe_lane #(
                 if (setup_count != 2'd0) begin
                     setup_count <= setup_count - 2'd1;
                 end
-                if (write_sample && result_address == 8'd155) begin
+                if (rotate[6] && sram_address == LAST_SAMPLE) begin
                     derotating <= 1'b0;
                 end
             end
         end
     end
 
-    // Round the phase to 9 bits. T[i] is used first and T[128 - i] second, and
-    // each is the sine or the cosine by the quadrant.
+    // Round the phase to 9 bits. Each sample looks up T[i], T[128 - i], T[i]
+    // and T[128 - i], signed for the four products.
     assign rounded_phase = phase[24:15] + 10'd1;
     assign quadrant = rounded_phase[9:8];
     assign table_index = rounded_phase[7:1];
-    assign sine_index = rotate_first ? mirror_index : {1'b0, table_index};
+    assign sine_index = (rotate[1] | rotate[3]) ? 8'd128 - {1'b0, table_index} : {1'b0, table_index};
 
     cfe_lane_sine u_sine (
         .index (sine_index),
         .value (sine_value)
     );
 
-    assign table_negate = rotate_first ? mirror_negative : (quadrant[1] ^ quadrant[0]);
-    assign table_is_sine = rotate_first ? mirror_is_sine : ~quadrant[0];
-    assign table_positive = {1'b0, sine_value};
-    assign table_negative = -table_positive;
-    assign table_signed = table_negate ? table_negative : table_positive;
-    assign table_opposite = table_negate ? table_positive : table_negative;
+    always_comb begin
+        if (rotate[1]) begin
+            table_negate = quadrant[1];
+        end else if (rotate[2]) begin
+            table_negate = ~quadrant[1];
+        end else begin
+            table_negate = quadrant[1] ^ quadrant[0];
+        end
+    end
+
+    // Products in order: X = I k + Q s, then Y = Q k + I (-s). In the fit the
+    // table register takes a copy of the coming operand, so it squares.
+    assign copy_i = round_copy(read_i);
+    assign copy_q = round_copy(read_q);
+    assign error_i = round_error(accumulator[39:20]);
+    assign error_q = round_error(accumulator[19:0]);
+
+    always_ff @(posedge clk) begin
+        if (derotating) begin
+            table_value <= table_negate ? -$signed({1'b0, sine_value}) : $signed({1'b0, sine_value});
+        end else if (tag_data.op == OP_COPY) begin
+            table_value <= copy_i;
+        end else if (tag_data.op == OP_ROUND) begin
+            table_value <= error_i;
+        end else if (tag_macro.op == OP_SQUARE || tag_macro.op == OP_RESIDUAL_Q) begin
+            table_value <= pair_q;
+        end else begin
+            table_value <= pair_i;
+        end
+    end
 
     assign read_i = read_data[31:16];
     assign read_q = read_data[15:0];
-    assign square_load = tag_data[TAG_SQUARE] | tag_data[TAG_WINDOW];
-    assign error_load = tag_operand[TAG_RESIDUAL] & tag_operand[TAG_LAST];
 
-    // Multiplier operands. The sine goes to I and Q as (Q, I) times (s, -s), the
-    // cosine as (I, Q) times (s, s), which gives I k + Q s and Q k - I s.
+    // Operand pair: the broadcast sample, or rounded copy components, or rounded errors
     always_ff @(posedge clk) begin
         if (sample_take) begin
-            x_operand <= quadrant[0] ? bc_sample[23:12] : bc_sample[11:0];
-            y_operand <= quadrant[0] ? bc_sample[11:0] : bc_sample[23:12];
-            x_scale <= table_signed;
-            y_scale <= table_is_sine ? table_opposite : table_signed;
-            mirror_index <= 8'd128 - {1'b0, table_index};
-            mirror_negative <= quadrant[1];
-            mirror_is_sine <= quadrant[0];
-            sample_address <= bc_index;
-        end else if (rotate_first) begin
-            x_operand <= y_operand;
-            y_operand <= x_operand;
-            x_scale <= table_signed;
-            y_scale <= table_is_sine ? table_opposite : table_signed;
-        end else if (square_load) begin
-            x_operand <= round_copy(read_i);
-            y_operand <= round_copy(read_q);
-            x_scale <= round_copy(read_i);
-            y_scale <= round_copy(read_q);
-        end else if (error_load) begin
-            x_operand <= round_error(correlation_i);
-            y_operand <= round_error(correlation_q);
-            x_scale <= round_error(correlation_i);
-            y_scale <= round_error(correlation_q);
-        end
-        if (rotate_second) begin
-            result_address <= sample_address;
+            pair_i <= bc_sample[23:12];
+            pair_q <= bc_sample[11:0];
+        end else if (tag_data.op == OP_COPY) begin
+            pair_i <= copy_i;
+            pair_q <= copy_q;
+        end else if (tag_data.op == OP_ROUND) begin
+            pair_i <= error_i;
+            pair_q <= error_q;
         end
     end
 
-    // Multiply and accumulate, starting the derotation sums at the rounding constant
-    assign product_enable = tag_operand[TAG_SQUARE] | tag_operand[TAG_WINDOW]
-                          | (tag_product[TAG_RESIDUAL] & tag_product[TAG_LAST]);
-    assign product_clear = ((tag_operand[TAG_SQUARE] | tag_operand[TAG_WINDOW]) & tag_operand[TAG_FIRST])
-                         | (tag_product[TAG_RESIDUAL] & tag_product[TAG_SAMPLE_FIRST]);
-
-    always_comb begin
-        if (rotate_first) begin
-            x_save_base = 28'd128;
-            y_save_base = 28'd128;
-            x_carry_base = 28'd0;
-            y_carry_base = 28'd0;
-        end else if (product_clear) begin
-            x_save_base = 28'd0;
-            y_save_base = 28'd0;
-            x_carry_base = 28'd0;
-            y_carry_base = 28'd0;
+    // Multiplier, squaring the pair outside the derotation. Its selects and the
+    // accumulator's are registered a cycle ahead, from the derotation steps or
+    // from the tag before the data stage, to keep their fanout off the adders.
+    always_ff @(posedge clk) begin
+        if (derotating) begin
+            operand_q <= quadrant[0] ^ (sample_take | rotate[3]);
         end else begin
-            x_save_base = x_save;
-            y_save_base = y_save;
-            x_carry_base = x_carry;
-            y_carry_base = y_carry;
+            operand_q <= (tag_macro.op == OP_SQUARE || tag_macro.op == OP_RESIDUAL_Q);
         end
     end
 
-    cfe_lane_multiplier u_x_multiplier (
-        .operand   (x_operand),
-        .scale     (x_scale),
-        .save_in   (x_save_base),
-        .carry_in  (x_carry_base),
-        .save_out  (x_save_next),
-        .carry_out (x_carry_next)
-    );
+    assign multiplier_operand = operand_q ? pair_q : pair_i;
 
-    cfe_lane_multiplier u_y_multiplier (
-        .operand   (y_operand),
-        .scale     (y_scale),
-        .save_in   (y_save_base),
-        .carry_in  (y_carry_base),
-        .save_out  (y_save_next),
-        .carry_out (y_carry_next)
+    cfe_lane_multiplier u_multiplier (
+        .operand (multiplier_operand),
+        .scale   (table_value),
+        .product (product_next)
     );
 
     always_ff @(posedge clk) begin
-        if (rotate_first || rotate_second || product_enable) begin
-            x_save <= x_save_next;
-            x_carry <= x_carry_next;
-            y_save <= y_save_next;
-            y_carry <= y_carry_next;
+        product <= product_next;
+    end
+
+    // Decode the accumulator step of the coming cycle
+    always_comb begin
+        step_enable = 1'b0;
+        step_base = BASE_ACCUMULATOR;
+        step_addend = ADDEND_PRODUCT;
+        step_negate = 1'b0;
+        step_dual = 1'b0;
+        if (derotating) begin
+            step_enable = rotate[1] | rotate[2] | rotate[3] | rotate[4];
+            if (rotate[1] || rotate[3]) begin
+                step_base = BASE_CONSTANT;
+            end
+        end else begin
+            case (tag_macro.op)
+                OP_COPY: begin
+                    step_enable = ~tag_macro.first;
+                end
+                OP_SQUARE: begin
+                    step_enable = 1'b1;
+                    if (tag_macro.first) begin
+                        step_base = BASE_ZERO;
+                    end
+                end
+                OP_ADD, OP_ENERGY, OP_RESIDUAL: begin
+                    step_enable = 1'b1;
+                end
+                OP_RESIDUAL_Q: begin
+                    step_enable = 1'b1;
+                    step_base = BASE_RESIDUAL;
+                end
+                OP_CORRELATE, OP_ERROR: begin
+                    step_enable = 1'b1;
+                    step_dual = 1'b1;
+                    step_negate = tag_macro.negate;
+                    step_addend = ADDEND_PAIR;
+                    if (tag_macro.first) begin
+                        step_base = (tag_macro.op == OP_CORRELATE) ? BASE_CONSTANT : BASE_ZERO;
+                    end
+                end
+                OP_LOAD: begin
+                    step_enable = 1'b1;
+                    step_base = BASE_ZERO;
+                    step_addend = ADDEND_WORD;
+                end
+                OP_FIT, OP_SUBTRACT, OP_WINDOW: begin
+                    step_enable = 1'b1;
+                    step_negate = 1'b1;
+                    step_addend = ADDEND_WORD;
+                end
+                OP_NEAR: begin
+                    step_enable = 1'b1;
+                    step_addend = ADDEND_SIXTEENTH;
+                end
+                default: begin
+                end
+            endcase
         end
     end
 
-    // Resolve the carry-save sums. Every fit sum is below 2^28, so the four rows
-    // can be added modulo 2^28 in one adder.
-    assign x_value = x_save[23:0] + x_carry[23:0];
-    assign y_value = y_save[23:0] + y_carry[23:0];
-    assign total_save = x_save ^ x_carry ^ y_save;
-    assign total_carry = {(x_save[26:0] & x_carry[26:0]) | (x_save[26:0] & y_save[26:0]) | (x_carry[26:0] & y_save[26:0]), 1'b0};
-    assign total_save_last = total_save ^ total_carry ^ y_carry;
-    assign total_carry_last = {(total_save[26:0] & total_carry[26:0]) | (total_save[26:0] & y_carry[26:0]) | (total_carry[26:0] & y_carry[26:0]), 1'b0};
-
-    cfe_lane_adder #(
-        .WIDTH (28)
-    ) u_total_adder (
-        .a        (total_save_last),
-        .b        (total_carry_last),
-        .carry_in (1'b0),
-        .sum      (product_total)
-    );
-
-    // Fit read sequence: seven correlation passes over y[68..83], two rounds over
-    // the three windows' taps, then each training sample with its five model taps
-    assign kernel = training_kernel(lane_tsc);
-    assign c_write = tag_operand[TAG_CORRELATE] & tag_operand[TAG_LAST];
-    assign issue = (fit_phase != FIT_IDLE) & ~c_write;
-    assign hub_read = read & ~derotating & (fit_phase == FIT_IDLE) & ~c_write;
-
-    always_comb begin
-        case (outer_count)
-            4'd0: window_code = 2'd1;
-            4'd1: window_code = 2'd0;
-            4'd2: window_code = 2'd2;
-            4'd3: window_code = 2'd0;
-            4'd4: window_code = 2'd1;
-            default: window_code = 2'd2;
-        endcase
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            accumulate <= 1'b0;
+            base_select <= '0;
+            addend_select <= '0;
+            negate <= 1'b0;
+            negate_high <= 1'b0;
+            dual <= 1'b0;
+        end else begin
+            accumulate <= step_enable;
+            base_select <= 4'(1) << step_base;
+            addend_select <= 4'(1) << step_addend;
+            negate <= step_negate;
+            negate_high <= step_negate;
+            dual <= step_dual;
+        end
     end
 
+    // Accumulator. Correlations and errors run I in bits 39:20 and Q in 19:0. A gap
+    // bit between them cuts the carry there and injects the upper lane's carry-in,
+    // or passes the carry on in the 28-bit scalar sums.
     always_comb begin
-        issue_tag = '0;
-        kernel_index = inner_count + 4'd3 - outer_count;
-        fit_address = 8'd68 + {4'd0, inner_count};
+        base = ({40{base_select[BASE_ACCUMULATOR]}} & accumulator)
+             | ({40{base_select[BASE_RESIDUAL]}} & {12'd0, residual})
+             | ({40{base_select[BASE_CONSTANT]}} & (dual ? {20'd8, 20'd8} : 40'd128));
+        addend = ({40{addend_select[ADDEND_PRODUCT]}} & 40'($signed(product)))
+               | ({40{addend_select[ADDEND_PAIR]}} & {20'($signed(read_i)), 20'($signed(read_q))})
+               | ({40{addend_select[ADDEND_WORD]}} & {12'd0, read_data[27:0]})
+               | ({40{addend_select[ADDEND_SIXTEENTH]}} & {16'd0, read_data[27:4]});
+    end
+
+    assign gap_a = dual ? negate : 1'b1;
+    assign gap_b = dual & negate;
+
+    cfe_lane_adder #(
+        .WIDTH (41)
+    ) u_accumulator_adder (
+        .a        ({base[39:20], gap_a, base[19:0]}),
+        .b        ({addend[39:20] ^ {20{negate_high}}, gap_b, addend[19:0] ^ {20{negate}}}),
+        .carry_in (negate),
+        .sum      (sum_gapped)
+    );
+
+    assign sum = {sum_gapped[40:21], sum_gapped[19:0]};
+
+    always_ff @(posedge clk) begin
+        if (accumulate) begin
+            accumulator <= sum;
+        end
+    end
+
+    // Fit slots: the training energy, seven correlation passes over y[68..83],
+    // the three windows' sums, the window decisions, then each training sample's error
+    assign kernel = training_kernel(lane_tsc);
+    assign stall = (tag_data.op == OP_WRITE);
+    assign issue = (fit_phase != FIT_IDLE) & ~stall;
+
+    always_comb begin
+        slot = '0;
+        issue_read = 1'b0;
+        fit_address = 8'd68 + {4'd0, outer_count};
+        kernel_index = 4'(inner_count) + 4'd3 - outer_count;
+        group_end = 1'b0;
+        phase_end = 1'b0;
         case (fit_phase)
-            FIT_PASSES: begin
-                issue_tag[TAG_CORRELATE] = 1'b1;
-                issue_tag[TAG_SQUARE] = (outer_count == 4'd0);
-                issue_tag[TAG_FIRST] = (inner_count == 4'd0);
-                issue_tag[TAG_LAST] = (inner_count == 4'd15);
-                issue_tag[TAG_SUBTRACT] = kernel[kernel_index];
+            FIT_ENERGY: begin
+                slot.first = (outer_count == 4'd0);
+                case (inner_count)
+                    5'd0: begin
+                        issue_read = 1'b1;
+                        slot.op = OP_COPY;
+                    end
+                    5'd2: begin
+                        slot.op = OP_SQUARE;
+                        group_end = (outer_count != 4'd15);
+                    end
+                    5'd3: begin
+                        slot.op = OP_ENERGY;
+                        group_end = 1'b1;
+                        phase_end = 1'b1;
+                    end
+                    default: begin
+                    end
+                endcase
+            end
+            FIT_CORRELATE: begin
+                fit_address = 8'd68 + {4'd0, inner_count[3:0]};
+                if (inner_count[4]) begin
+                    slot.op = OP_WRITE;
+                    group_end = 1'b1;
+                    phase_end = (outer_count == 4'd6);
+                end else begin
+                    issue_read = 1'b1;
+                    slot.op = OP_CORRELATE;
+                    slot.first = (inner_count == 5'd0);
+                    slot.negate = kernel[kernel_index];
+                end
             end
             FIT_WINDOWS: begin
-                fit_address = 8'd160 + {6'd0, window_code} + {4'd0, inner_count};
-                issue_tag[TAG_WINDOW] = 1'b1;
-                issue_tag[TAG_FIRST] = (inner_count == 4'd0);
-                issue_tag[TAG_SECOND] = (inner_count == 4'd1);
-                issue_tag[TAG_LAST] = (inner_count == 4'd4);
+                fit_address = 8'd160 + {4'd0, outer_count};
+                case (inner_count)
+                    5'd0, 5'd3, 5'd6, 5'd9, 5'd12: begin
+                        issue_read = 1'b1;
+                        slot.op = OP_COPY;
+                        slot.first = (inner_count == 5'd0);
+                    end
+                    5'd2, 5'd5, 5'd8, 5'd11, 5'd14: begin
+                        slot.op = OP_SQUARE;
+                        slot.first = (inner_count == 5'd2);
+                    end
+                    5'd7, 5'd16: begin
+                        slot.op = OP_WRITE;
+                    end
+                    5'd15: begin
+                        slot.op = OP_ADD;
+                    end
+                    default: begin
+                    end
+                endcase
+                case (inner_count)
+                    5'd3: fit_address = 8'd161 + {4'd0, outer_count};
+                    5'd6: fit_address = 8'd162 + {4'd0, outer_count};
+                    5'd9: fit_address = 8'd163 + {4'd0, outer_count};
+                    5'd12: fit_address = 8'd164 + {4'd0, outer_count};
+                    default: begin
+                    end
+                endcase
+                group_end = (inner_count == 5'd16);
+                phase_end = group_end & (outer_count == 4'd2);
+            end
+            FIT_DECIDE: begin
+                // Windows' sums: G at 168 + 2 (d + 1), E at 169 + 2 (d + 1)
+                issue_read = (inner_count < 5'd2) | (inner_count == 5'd2 && !outer_count[0] && outer_count >= 4'd2);
+                if (outer_count < 4'd2) begin
+                    slot.op = (inner_count == 5'd0) ? OP_LOAD : OP_FIT;
+                    fit_address = (inner_count == 5'd0) ? 8'd169 + {5'd0, fitted, 1'b0} : {5'b10101, outer_count[0], 2'b01};
+                end else if (!outer_count[0]) begin
+                    slot.op = (inner_count == 5'd0) ? OP_LOAD : (inner_count == 5'd1) ? OP_SUBTRACT : OP_NEAR;
+                    fit_address = (inner_count == 5'd0) ? 8'd167 + {4'd0, outer_count} : 8'd169 + {5'd0, fitted, 1'b0};
+                end else begin
+                    slot.op = (inner_count == 5'd0) ? OP_LOAD : OP_WINDOW;
+                    fit_address = (inner_count == 5'd0) ? 8'd168 + {5'd0, window, 1'b0} : 8'd165 + {4'd0, outer_count};
+                end
+                if (!issue_read) begin
+                    slot.op = OP_NONE;
+                end
+                group_end = (inner_count == 5'd5);
+                phase_end = group_end & (outer_count == 4'd7);
             end
             FIT_RESIDUAL: begin
-                kernel_index = 4'd4 + outer_count - {2'd0, fitted} - inner_count;
-                if (inner_count == 4'd0) begin
-                    fit_address = 8'd68 + {4'd0, outer_count};
-                end else begin
-                    fit_address = 8'd159 + {6'd0, fitted} + {4'd0, inner_count};
-                end
-                issue_tag[TAG_RESIDUAL] = 1'b1;
-                issue_tag[TAG_FIRST] = (inner_count == 4'd0);
-                issue_tag[TAG_LAST] = (inner_count == 4'd5);
-                issue_tag[TAG_SUBTRACT] = (inner_count != 4'd0) & ~kernel[kernel_index];
-                issue_tag[TAG_SAMPLE_FIRST] = (outer_count == 4'd0);
-                issue_tag[TAG_SAMPLE_LAST] = (outer_count == 4'd15);
+                kernel_index = 4'd4 + outer_count - {2'd0, fitted} - 4'(inner_count);
+                case (inner_count)
+                    5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5: begin
+                        issue_read = 1'b1;
+                        slot.op = OP_ERROR;
+                        slot.first = (inner_count == 5'd0);
+                        slot.negate = (inner_count != 5'd0) & ~kernel[kernel_index];
+                        if (inner_count != 5'd0) begin
+                            fit_address = 8'd159 + {6'd0, fitted} + {3'd0, inner_count};
+                        end
+                    end
+                    5'd6: slot.op = OP_ROUND;
+                    5'd8: slot.op = OP_RESIDUAL_Q;
+                    5'd9: slot.op = OP_RESIDUAL;
+                    default: begin
+                    end
+                endcase
+                group_end = (inner_count == 5'd9);
+                phase_end = group_end & (outer_count == 4'd15);
             end
             default: begin
             end
@@ -449,181 +573,112 @@ module cfe_lane #(
         if (!rst_n) begin
             fit_phase <= FIT_IDLE;
             outer_count <= 4'd0;
-            inner_count <= 4'd0;
-            c_count <= 3'd0;
+            inner_count <= 5'd0;
         end else if (fit_start) begin
-            fit_phase <= FIT_PASSES;
+            fit_phase <= FIT_ENERGY;
             outer_count <= 4'd0;
-            inner_count <= 4'd0;
-            c_count <= 3'd0;
-        end else begin
-            if (c_write) begin
-                c_count <= c_count + 3'd1;
-            end
-            if (issue) begin
-                inner_count <= inner_count + 4'd1;
-                case (fit_phase)
-                    FIT_PASSES: begin
-                        if (inner_count == 4'd15) begin
-                            outer_count <= outer_count + 4'd1;
-                            if (outer_count == 4'd6) begin
-                                outer_count <= 4'd0;
-                                fit_phase <= FIT_WINDOWS;
-                            end
-                        end
-                    end
-                    FIT_WINDOWS: begin
-                        if (inner_count == 4'd4) begin
-                            inner_count <= 4'd0;
-                            outer_count <= outer_count + 4'd1;
-                            if (outer_count == 4'd5) begin
-                                outer_count <= 4'd0;
-                                fit_phase <= FIT_RESIDUAL;
-                            end
-                        end
-                    end
-                    default: begin
-                        if (inner_count == 4'd5) begin
-                            inner_count <= 4'd0;
-                            outer_count <= outer_count + 4'd1;
-                            if (outer_count == 4'd15) begin
-                                fit_phase <= FIT_IDLE;
-                            end
-                        end
-                    end
-                endcase
+            inner_count <= 5'd0;
+        end else if (issue) begin
+            inner_count <= inner_count + 5'd1;
+            if (group_end) begin
+                inner_count <= 5'd0;
+                outer_count <= outer_count + 4'd1;
+                if (phase_end) begin
+                    outer_count <= 4'd0;
+                    fit_phase <= (fit_phase == FIT_RESIDUAL) ? FIT_IDLE : fit_phase + 3'd1;
+                end
             end
         end
     end
 
-    // Tags follow the read through the SRAM and the multipliers
+    // Tags follow each slot through the SRAM
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_issue <= '0;
             tag_macro <= '0;
             tag_data <= '0;
-            tag_operand <= '0;
-            tag_product <= '0;
-            tag_sum <= '0;
         end else begin
-            tag_issue <= issue ? issue_tag : '0;
+            tag_issue <= issue ? slot : '0;
             tag_macro <= tag_issue;
             tag_data <= tag_macro;
-            tag_operand <= tag_data;
-            tag_product <= tag_operand;
-            tag_sum <= tag_product;
         end
     end
 
-    // Correlate with the training values, or subtract the model taps from a
-    // training sample. Correlations start from their rounding constant.
-    always_comb begin
-        if (tag_data[TAG_FIRST] && tag_data[TAG_CORRELATE]) begin
-            correlation_i_base = 20'sd8;
-            correlation_q_base = 20'sd8;
-        end else if (tag_data[TAG_FIRST]) begin
-            correlation_i_base = 20'sd0;
-            correlation_q_base = 20'sd0;
-        end else begin
-            correlation_i_base = correlation_i;
-            correlation_q_base = correlation_q;
-        end
-    end
-
-    assign term_i = 20'($signed(read_i)) ^ {20{tag_data[TAG_SUBTRACT]}};
-    assign term_q = 20'($signed(read_q)) ^ {20{tag_data[TAG_SUBTRACT]}};
+    // Window decisions. A decision is taken 3 cycles after its last read is issued,
+    // while the step counter still names the step, so its code comes from there.
+    assign decide_code = (outer_count < 4'd2) ? {outer_count[0], 1'b0} : 2'(outer_count[2:1] - 3'd1);
 
     always_ff @(posedge clk) begin
-        if (tag_data[TAG_CORRELATE] || tag_data[TAG_RESIDUAL]) begin
-            correlation_i <= correlation_i_base + term_i + {19'd0, tag_data[TAG_SUBTRACT]};
-            correlation_q <= correlation_q_base + term_q + {19'd0, tag_data[TAG_SUBTRACT]};
+        if (fit_start) begin
+            fitted <= 2'd1;
+            window <= 2'd1;
+        end else if (tag_data.op == OP_FIT && sum[27]) begin
+            fitted <= decide_code;
+            window <= decide_code;
+        end else if (tag_data.op == OP_WINDOW && sum[27] && near && decide_code != fitted) begin
+            window <= decide_code;
+        end
+        if (tag_data.op == OP_NEAR) begin
+            near <= ~sum[27];
         end
     end
 
-    // Training energy, window energies and residual
+    // Training energy and residual
     always_ff @(posedge clk) begin
-        if (tag_product[TAG_SQUARE] && tag_product[TAG_LAST]) begin
-            energy <= product_total;
+        if (fit_start) begin
+            residual <= '0;
+        end else if (tag_data.op == OP_RESIDUAL) begin
+            residual <= sum[27:0];
         end
-        if (tag_product[TAG_WINDOW] && tag_product[TAG_SECOND]) begin
-            trial_head <= product_total[24:0];
-        end
-        if (tag_product[TAG_WINDOW] && tag_product[TAG_LAST]) begin
-            trial_energy <= product_total[25:0];
-        end
-        if (tag_sum[TAG_RESIDUAL] && tag_sum[TAG_LAST] && tag_sum[TAG_SAMPLE_LAST]) begin
-            residual <= product_total;
-        end
-    end
-
-    // Windows. The first round finds the fitted window f, which holds the most
-    // energy. The second lets a nearly equal window with more energy in its first
-    // two taps become the equalizer's window d.
-    assign larger_test = {2'd0, fitted_energy} - {2'd0, trial_energy};
-    assign near_test = {2'd0, trial_energy} - {2'd0, fitted_energy} + {6'd0, fitted_energy[25:4]};
-    assign larger = larger_test[27];
-    assign near = ~near_test[27];
-    assign head_larger = trial_head > window_head;
-
-    always_comb begin
-        case (decide_count)
-            3'd0: decide_code = 2'd1;
-            3'd1: decide_code = 2'd0;
-            3'd2: decide_code = 2'd2;
-            3'd3: decide_code = 2'd0;
-            3'd4: decide_code = 2'd1;
-            default: decide_code = 2'd2;
-        endcase
-    end
-
-    assign decide_round = (decide_count >= 3'd3);
-    assign replace = decide_round ? ((decide_code != fitted) & near & head_larger)
-                                  : ((decide_count == 3'd0) | larger);
-
-    always_ff @(posedge clk) begin
-        if (replace_step) begin
-            window <= update_code;
-            window_head <= trial_head;
-            if (!update_round) begin
-                fitted <= update_code;
-                fitted_energy <= trial_energy;
-            end
+        if (tag_data.op == OP_ENERGY) begin
+            energy <= sum[27:0];
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            decide_count <= 3'd0;
-            replace_step <= 1'b0;
-            update_code <= 2'd0;
-            update_round <= 1'b0;
             fit_done <= 1'b0;
+            write_count <= 4'd0;
         end else if (fit_start) begin
-            decide_count <= 3'd0;
-            replace_step <= 1'b0;
             fit_done <= 1'b0;
+            write_count <= 4'd0;
         end else begin
-            replace_step <= 1'b0;
-            if (tag_sum[TAG_WINDOW] && tag_sum[TAG_LAST]) begin
-                decide_count <= decide_count + 3'd1;
-                replace_step <= replace;
-                update_code <= decide_code;
-                update_round <= decide_round;
-            end
-            if (tag_sum[TAG_RESIDUAL] && tag_sum[TAG_LAST] && tag_sum[TAG_SAMPLE_LAST]) begin
+            if (tag_data.op == OP_RESIDUAL && fit_phase == FIT_IDLE) begin
                 fit_done <= 1'b1;
+            end
+            if (stall) begin
+                write_count <= write_count + 4'd1;
             end
         end
     end
 
-    // Copy SRAM port, in priority order: derotation, c[m] writes, fit reads, read port
+    // Copy SRAM port, in priority order: derotation, fit writes, fit reads, read port
+    assign hub_read = read & ~derotating & (fit_phase == FIT_IDLE);
+
     always_ff @(posedge clk) begin
-        if (write_sample) begin
-            sram_address <= result_address;
-            sram_write_data <= {x_value[23:8], y_value[23:8]};
-        end else if (c_write) begin
-            sram_address <= {5'b10100, c_count};
-            sram_write_data <= {correlation_i[19:4], correlation_q[19:4]};
+        if (derotate_start) begin
+            sram_address <= FREQUENCY_WORD;
+            sram_write_data <= {8'd0, phase_sum[23:0]};
+        end else if (derotating) begin
+            if (setup_count == 2'd1) begin
+                sram_address <= 8'd0;
+            end else if (sram_write && setup_count == 2'd0) begin
+                sram_address <= sram_address + 8'd1;
+            end
+            if (rotate[4]) begin
+                sram_write_data[31:16] <= accumulator[23:8];
+            end
+            if (rotate[6]) begin
+                sram_write_data[15:0] <= accumulator[23:8];
+            end
+        end else if (stall) begin
+            // Fit writes skip the frequency word: c[m] at 160 to 166, sums from 168
+            sram_address <= 8'd160 + {4'd0, write_count} + {7'd0, write_count >= 4'd7};
+            if (write_count < 4'd7) begin
+                sram_write_data <= {accumulator[39:24], accumulator[19:4]};
+            end else begin
+                sram_write_data <= {4'd0, accumulator[27:0]};
+            end
         end else if (issue) begin
             sram_address <= fit_address;
         end else begin
@@ -631,6 +686,8 @@ module cfe_lane #(
         end
     end
 
+    // The frequency word is written at derotate_start and read once. The macro
+    // holds its last read word, so the lane issues no read until the derotation ends.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sram_read <= 1'b0;
@@ -639,8 +696,8 @@ module cfe_lane #(
             hub_stage_macro <= 1'b0;
             read_valid <= 1'b0;
         end else begin
-            sram_read <= issue | hub_read;
-            sram_write <= write_sample | c_write;
+            sram_read <= (issue & issue_read) | hub_read | (setup_count == 2'd3);
+            sram_write <= derotate_start | rotate[6] | stall;
             hub_stage_issue <= hub_read;
             hub_stage_macro <= hub_stage_issue;
             read_valid <= hub_stage_macro;

@@ -87,10 +87,9 @@ module cfe_ring #(
     assign take         = !done_bit && hop_count == 4'd0;
 
     // Count bytes from the frame's rise, saturating past byte 5
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            position <= 3'd0;
-        end else if (!ring_in_frame) begin
+    // Keep counting through a ring reset, without a reset of its own, so that a frame that rose during the reset is passed on and not taken for a packet start
+    always_ff @(posedge clk) begin
+        if (!ring_in_frame) begin
             position <= 3'd0;
         end else if (position != 3'd6) begin
             position <= position + 3'd1;
