@@ -219,7 +219,9 @@ register's value. A write passes the bytes unchanged and writes the register
 once byte 5 has arrived, and a frame that falls before byte 5 writes nothing.
 A packet with done 0 and a hop count above 0 leaves with its count one lower.
 A packet with done 1 passes unchanged. Bytes after byte 5 while the frame
-stays high pass unchanged, and so do bytes while the frame is low.
+stays high pass unchanged, and so do bytes while the frame is low. A frame
+that is already high when a ring reset ends, or that rose during the reset,
+is passed unchanged to its end, and the next rise starts a packet.
 
 Reading an unlisted address gives 0, and writing it, or writing a read-only
 register, changes nothing, but the node still sets the done bit.
@@ -275,7 +277,8 @@ Requests that meet on a register have these outcomes:
   ``OFFSET``: the read returns the values from before the load, and ``NEW``
   stays set.
 * A snapshot that loads while ``NEW`` is set replaces the values and adds 1
-  to ``DROPS``. A write to ``DROPS`` in that cycle clears it, and the count
+  to ``DROPS``, unless ``STATUS`` is read in the same cycle, since the read
+  takes the old snapshot. A write to ``DROPS`` in that cycle clears it, and the count
   of that load is lost.
 * A write to ``CONTROL`` or ``THRESHOLD`` while a configuration transfer is
   in flight is sent in the next transfer. The core uses the last value
