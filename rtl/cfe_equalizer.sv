@@ -40,6 +40,7 @@ module cfe_equalizer (
 
     localparam logic [23:0] PENALTY = 24'h200000;
     localparam logic [7:0]  SYMBOL_WORDS = 8'd148;
+    localparam logic [7:0]  STORE_WORDS = 8'd163;
 
 
     logic [2:0] phase;
@@ -181,7 +182,7 @@ module cfe_equalizer (
 
     logic [1:0]  lead_state;
     logic [7:0]  lead_symbol;
-    logic [1:0]  lead_step;
+    logic [2:0]  lead_step;
     logic [4:0]  lead_count;
     logic        lead_fit;
     logic        lead_data;
@@ -189,8 +190,8 @@ module cfe_equalizer (
     logic [17:0] window;
     logic [29:0] group_word;
     logic [3:0]  group_left;
-    logic [29:0] group_next;
     logic [3:0]  group_fetch;
+    logic        group_request;
     logic        soft_e0;
     logic        soft_e1;
     logic        soft_fit;
@@ -463,7 +464,7 @@ module cfe_equalizer (
             end else if (running && cycle == 4'd9 && p <= 5) begin
                 metric[p] <= metric_hold[p];
                 survivor[p] <= survivor_hold[p];
-            end else if (soft_mode && soft_b0) begin
+            end else if (soft_mode && (soft_b0 || soft_b1)) begin
                 metric[p] <= candidate[p];
             end
         end
@@ -505,6 +506,10 @@ module cfe_equalizer (
         end
     end
 
+    // Fetch the first group, then the next as the last symbol of a group leaves. It arrives three
+    // cycles later, before the next window step, because a symbol lasts five cycles.
+    assign group_request = soft_mode && ((group_fetch == 4'd0 && !sram_read) || (advance && group_left == 4'd1 && group_fetch <= 4'd14));
+
     // ------------------------------------------------------------------
     // Traceback
 
@@ -522,6 +527,10 @@ module cfe_equalizer (
     logic        fit_start;
     logic        fit_done;
     logic [15:0] fit_update;
+    logic        store_write;
+    logic        store_read;
+    logic [2:0]  store_tap;
+    logic [31:0] store_data;
 
     assign path_next = sram_read_data[3 * path_state +: 3];
     assign path_symbol = own_symbol(round_mod, path_next);
@@ -564,6 +573,12 @@ module cfe_equalizer (
         .rotate_q       (fit_rotate_q),
         .unturned_i     (rotate_out_i),
         .unturned_q     (rotate_out_q),
+        .store_free     (phase == FINISH),
+        .store_write    (store_write),
+        .store_read     (store_read),
+        .store_tap      (store_tap),
+        .store_data     (store_data),
+        .store_word     (sram_read_data),
         .done           (fit_done),
         .update         (fit_update),
         .taps           (refit_taps)
@@ -572,11 +587,13 @@ module cfe_equalizer (
     // ------------------------------------------------------------------
     // Soft values
 
+    // The soft unit reads the candidate metrics from the path-metric registers, which hold them
+    // for the three label-bit steps until the next symbol's first pass
     logic [167:0] soft_metric;
 
     always_comb begin
         for (int s = 0; s < 8; s++) begin
-            soft_metric[21 * s +: 21] = candidate[s][20:0];
+            soft_metric[21 * s +: 21] = metric[s][20:0];
         end
     end
 
@@ -613,10 +630,10 @@ module cfe_equalizer (
         end else begin
             command[0] <= 5'd0;
             if (soft_mode) begin
-                if (lead_state == LEAD_PRIME || (lead_state == LEAD_SYMBOL && lead_step == 2'd2)) begin
+                if (lead_state == LEAD_PRIME || (lead_state == LEAD_SYMBOL && lead_step == 3'd4)) begin
                     command[0] <= 5'b00100;
-                end else if (lead_state == LEAD_SYMBOL) begin
-                    command[0] <= {lead_data, lead_fit, 1'b0, lead_step == 2'd1, lead_step == 2'd0};
+                end else if (lead_state == LEAD_SYMBOL && lead_step <= 3'd1) begin
+                    command[0] <= {lead_data, lead_fit, 1'b0, lead_step == 3'd1, lead_step == 3'd0};
                 end
             end
             for (int k = 1; k < 7; k++) begin
@@ -642,15 +659,10 @@ module cfe_equalizer (
         end else if (advance) begin
             window <= {group_word[2:0], window[17:3]};
         end
-        if (phase == SOFT && read_stage_2 && group_left == 4'd0) begin
+        if (phase == SOFT && read_stage_2) begin
             group_word <= sram_read_data[29:0];
-        end else if (advance && group_left == 4'd1) begin
-            group_word <= group_next;
         end else if (advance) begin
             group_word <= {3'd0, group_word[29:3]};
-        end
-        if (phase == SOFT && read_stage_2 && group_left != 4'd0) begin
-            group_next <= sram_read_data[29:0];
         end
     end
 
@@ -659,10 +671,10 @@ module cfe_equalizer (
             group_left <= 4'd0;
         end else if (phase != SOFT) begin
             group_left <= 4'd0;
-        end else if (read_stage_2 && group_left == 4'd0) begin
+        end else if (read_stage_2) begin
             group_left <= 4'd10;
         end else if (advance) begin
-            group_left <= (group_left == 4'd1) ? 4'd10 : group_left - 4'd1;
+            group_left <= group_left - 4'd1;
         end
     end
 
@@ -694,7 +706,7 @@ module cfe_equalizer (
             fit_start <= 1'b0;
             lead_state <= LEAD_PRIME;
             lead_symbol <= 8'd0;
-            lead_step <= 2'd0;
+            lead_step <= 3'd0;
             lead_count <= 5'd0;
             group_fetch <= 4'd0;
             soft_clear <= 1'b0;
@@ -809,7 +821,7 @@ module cfe_equalizer (
                                 lead_state <= LEAD_PRIME;
                                 lead_count <= 5'd4;
                                 lead_symbol <= 8'd3;
-                                lead_step <= 2'd0;
+                                lead_step <= 3'd0;
                                 group_fetch <= 4'd0;
                             end
                         end
@@ -825,23 +837,26 @@ module cfe_equalizer (
                                 lead_state <= LEAD_SYMBOL;
                             end
                         end
+                        // Five cycles a symbol: two copy reads, two spare cycles and the window step. The soft
+                        // values need four to read their held metrics, the re-estimator five for its taps.
                         LEAD_SYMBOL: begin
-                            if (lead_step != 2'd2) begin
+                            if (lead_step <= 3'd1) begin
                                 copy_read <= 1'b1;
                                 copy_address <= 8'(10'(lead_symbol) + 10'(lead_step) + 10'(round_window) - 10'd1);
-                                lead_step <= lead_step + 2'd1;
-                            end else begin
-                                lead_step <= 2'd0;
+                            end
+                            lead_step <= lead_step + 3'd1;
+                            if (lead_step == 3'd4) begin
+                                lead_step <= 3'd0;
                                 lead_symbol <= lead_symbol + 8'd1;
                                 if (lead_symbol == 8'd73) begin
                                     lead_state <= LEAD_SKIP;
-                                    lead_count <= 5'd2;
+                                    lead_count <= 5'd5;
                                 end else if (lead_symbol == 8'd144) begin
                                     lead_state <= LEAD_END;
                                 end
                             end
                         end
-                        // Leave the re-estimator three cycles between the halves
+                        // Leave the re-estimator six cycles between the halves to convert and store the first
                         LEAD_SKIP: begin
                             lead_count <= lead_count - 5'd1;
                             if (lead_count == 5'd0) begin
@@ -855,8 +870,7 @@ module cfe_equalizer (
                         end
                     endcase
 
-                    // Fetch the first two groups, then one each time a group runs out
-                    if ((group_fetch <= 4'd1 && !sram_read && !read_stage_1) || (advance && group_left == 4'd1 && group_fetch <= 4'd14)) begin
+                    if (group_request) begin
                         sram_read <= 1'b1;
                         sram_address <= SYMBOL_WORDS + 8'(group_fetch);
                         group_fetch <= group_fetch + 4'd1;
@@ -875,6 +889,14 @@ module cfe_equalizer (
                     phase <= IDLE;
                 end
             endcase
+
+            // Keep the re-estimator's first-half taps in words 163 to 167. Its writes fall in the
+            // pause between the halves, where no group is fetched, and its reads wait for FINISH.
+            if (store_write || store_read) begin
+                sram_write <= store_write;
+                sram_read <= store_read;
+                sram_address <= STORE_WORDS + 8'(store_tap);
+            end
         end
     end
 
@@ -884,6 +906,8 @@ module cfe_equalizer (
             sram_write_data <= {8'd0, best_state, decisions};
         end else if (phase == TRACE && read_stage_2 && path_digit == 4'd0) begin
             sram_write_data <= {2'd0, path_group, path_symbol};
+        end else if (store_write) begin
+            sram_write_data <= store_data;
         end
     end
 

@@ -34,12 +34,10 @@ module cfe_equalizer_soft (
     logic [23:0]        packed_values;
     logic [1:0]         count;
 
-    // Hold the eight candidate metrics of one symbol
-    always_ff @(posedge clk) begin
-        if (load) begin
-            for (int s = 0; s < 8; s++) begin
-                held[s] <= metric[21 * s +: 21];
-            end
+    // Take the eight candidate metrics, held outside while the label bits are stepped
+    always_comb begin
+        for (int s = 0; s < 8; s++) begin
+            held[s] = metric[21 * s +: 21];
         end
     end
 

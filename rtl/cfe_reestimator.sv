@@ -14,6 +14,12 @@ module cfe_reestimator (
     output logic [19:0]  rotate_q,
     input  logic [19:0]  unturned_i,
     input  logic [19:0]  unturned_q,
+    input  logic         store_free,
+    output logic         store_write,
+    output logic         store_read,
+    output logic [2:0]   store_tap,
+    output logic [31:0]  store_data,
+    input  logic [31:0]  store_word,
     output logic         done,
     output logic [15:0]  update,
     output logic [159:0] taps
@@ -21,13 +27,14 @@ module cfe_reestimator (
 
     localparam logic [3:0] COLLECT = 4'd0;
     localparam logic [3:0] PRODUCT = 4'd1;
-    localparam logic [3:0] REFIT   = 4'd2;
+    localparam logic [3:0] DRAIN   = 4'd2;
     localparam logic [3:0] SIGN    = 4'd3;
     localparam logic [3:0] SCALE   = 4'd4;
     localparam logic [3:0] SETUP   = 4'd5;
     localparam logic [3:0] DIVIDE  = 4'd6;
     localparam logic [3:0] FINAL   = 4'd7;
     localparam logic [3:0] READY   = 4'd8;
+    localparam logic [3:0] FETCH   = 4'd9;
 
     localparam logic [15:0] UPDATE_SCALE = 16'd41722;
 
@@ -48,168 +55,159 @@ module cfe_reestimator (
     endfunction
 
     // ------------------------------------------------------------------
-    // Sample pipeline: a sample at most every third cycle, its taps summed over the three cycles after the rotation
+    // Sample pipeline: a sample at most every fifth cycle, its five taps accumulated in the five cycles after the rotation
 
-    logic [4:0]         valid;
-    logic [4:0]         boundary;
+    logic [6:0]         valid;
+    logic [6:0]         boundary;
     logic [7:0]         count;
-    logic signed [19:0] sample_i [3];
-    logic signed [19:0] sample_q [3];
-    logic [14:0]        symbols_held;
-    logic [2:0]         step;
+    logic signed [19:0] sample_i;
+    logic signed [19:0] sample_q;
+    logic signed [19:0] late_i;
+    logic signed [19:0] late_q;
+    logic               accumulating;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid <= 5'd0;
-            boundary <= 5'd0;
+            valid <= 7'd0;
+            boundary <= 7'd0;
         end else begin
-            valid <= {valid[3:0], sample_valid};
-            boundary <= {boundary[3:0], sample_valid && (count == 8'd63 || count == 8'd127)};
+            valid <= {valid[5:0], sample_valid};
+            boundary <= {boundary[5:0], sample_valid && (count == 8'd63 || count == 8'd127)};
         end
     end
 
+    // Hold the error for the rotation, and again for the plain taps, which run two cycles later
     always_ff @(posedge clk) begin
         if (sample_valid) begin
-            sample_i[0] <= error_i;
-            sample_q[0] <= error_q;
-            symbols_held <= symbols;
+            sample_i <= error_i;
+            sample_q <= error_q;
         end
-        for (int k = 1; k < 3; k++) begin
-            sample_i[k] <= sample_i[k - 1];
-            sample_q[k] <= sample_q[k - 1];
+        if (valid[1]) begin
+            late_i <= sample_i;
+            late_q <= sample_q;
         end
     end
 
     // The equalizer's rotation unit turns the held error back by x(1), two cycles later
-    assign rotate_i = sample_i[0];
-    assign rotate_q = sample_q[0];
+    assign rotate_i = sample_i;
+    assign rotate_q = sample_q;
 
-    assign step = valid[4:2];
+    assign accumulating = (valid[6:2] != 5'd0);
 
     // ------------------------------------------------------------------
-    // Two accumulators, for taps 0, 2, 4 and taps 1, 3
+    // One accumulator on a ring of five taps
 
     logic [3:0]         state;
-    logic [1:0]         convert;
-    logic               convert_first;
     logic               converting;
-    logic               refitting;
-    logic [1:0]         refit_slot;
-    logic [2:0]         slot;
-    logic [14:0]        slot_symbols;
-    logic               refit_begin;
-    logic signed [26:0] sum_i [5];
-    logic signed [26:0] sum_q [5];
-    logic signed [15:0] first_i [5];
-    logic signed [15:0] first_q [5];
-    logic signed [26:0] unit_sum_i [2];
-    logic signed [26:0] unit_sum_q [2];
-    logic signed [15:0] unit_value_i [2];
-    logic signed [15:0] unit_value_q [2];
+    logic               convert_first;
+    logic [2:0]         convert_tap;
+    logic [1:0]         fetch_wait;
+    logic               rotate;
+    logic [14:0]        tap_symbols;
+    // An error component stays below 2^18 (23,150 plus five taps of at most 46,341 once turned), its
+    // unturned value below 2^19 (360,383), so 64 of them and the rounding constant fit 26 bits
+    logic signed [25:0] sum_i [5];
+    logic signed [25:0] sum_q [5];
+    logic [2:0]         symbol;
+    logic signed [19:0] base_i;
+    logic signed [19:0] base_q;
+    logic signed [19:0] pick_i;
+    logic signed [19:0] pick_q;
+    logic               negate_i;
+    logic               negate_q;
+    logic signed [19:0] flipped_i;
+    logic signed [19:0] flipped_q;
+    logic signed [25:0] accumulated_i;
+    logic signed [25:0] accumulated_q;
+    logic signed [15:0] tap_i;
+    logic signed [15:0] tap_q;
+    logic signed [21:0] corrected_i;
+    logic signed [21:0] corrected_q;
+    logic signed [16:0] average_i;
+    logic signed [16:0] average_q;
+    logic signed [25:0] next_sum_i;
+    logic signed [25:0] next_sum_q;
+    logic signed [15:0] first_i;
+    logic signed [15:0] first_q;
 
-    assign converting = (convert != 2'd0);
+    // Tap j is at the head of the ring in the j-th cycle of each pass, so only the head is read
+    assign symbol = tap_symbols[14:12];
 
-    // A one-hot count selects the taps of each of the three cycles: 0 and 1, then 2 and 3, then 4
-    for (genvar unit = 0; unit < 2; unit++) begin : g_unit
-        logic [2:0]         symbol;
-        logic signed [19:0] base_i;
-        logic signed [19:0] base_q;
-        logic signed [19:0] pick_i;
-        logic signed [19:0] pick_q;
-        logic               negate_i;
-        logic               negate_q;
-        logic signed [19:0] flipped_i;
-        logic signed [19:0] flipped_q;
-        logic signed [26:0] held_i;
-        logic signed [26:0] held_q;
-        logic signed [15:0] tap_i;
-        logic signed [15:0] tap_q;
-        logic signed [15:0] first_held_i;
-        logic signed [15:0] first_held_q;
-        logic signed [21:0] operand_i;
-        logic signed [21:0] operand_q;
-        logic signed [21:0] other_i;
-        logic signed [21:0] other_q;
-        logic signed [21:0] total_i;
-        logic signed [21:0] total_q;
+    // Turn the error back by the tap's symbol, the odd ones from the unturned error
+    assign base_i = symbol[0] ? signed'(unturned_i) : late_i;
+    assign base_q = symbol[0] ? signed'(unturned_q) : late_q;
+    assign pick_i = symbol[1] ? base_q : base_i;
+    assign pick_q = symbol[1] ? base_i : base_q;
+    assign negate_i = symbol[2];
+    assign negate_q = symbol[2] ^ symbol[1];
+    assign flipped_i = pick_i ^ {20{negate_i}};
+    assign flipped_q = pick_q ^ {20{negate_q}};
+    assign accumulated_i = sum_i[0] + 26'(flipped_i) + 26'(negate_i);
+    assign accumulated_q = sum_q[0] + 26'(flipped_q) + 26'(negate_q);
 
-        // Turn the error back by the tap's symbol, the odd ones from the unturned error
-        assign symbol = slot_symbols[14 - 3 * unit -: 3];
-        assign base_i = symbol[0] ? signed'(unturned_i) : sample_i[2];
-        assign base_q = symbol[0] ? signed'(unturned_q) : sample_q[2];
-        assign pick_i = symbol[1] ? base_q : base_i;
-        assign pick_q = symbol[1] ? base_i : base_q;
-        assign negate_i = symbol[2];
-        assign negate_q = symbol[2] ^ symbol[1];
-        assign flipped_i = pick_i ^ {20{negate_i}};
-        assign flipped_q = pick_q ^ {20{negate_q}};
-        assign held_i = slot[1] ? sum_i[unit + 2] : (slot[2] && unit == 0) ? sum_i[4] : sum_i[unit];
-        assign held_q = slot[1] ? sum_q[unit + 2] : (slot[2] && unit == 0) ? sum_q[4] : sum_q[unit];
-        assign unit_sum_i[unit] = held_i + 27'(flipped_i) + 27'(negate_i);
-        assign unit_sum_q[unit] = held_q + 27'(flipped_q) + 27'(negate_q);
+    // Correct the round's tap by the rounded correlation, or average the two halves
+    assign tap_i = round_tap_i[16 * convert_tap +: 16];
+    assign tap_q = round_tap_q[16 * convert_tap +: 16];
+    assign corrected_i = 22'(sum_i[0] >>> 6) + 22'(tap_i);
+    assign corrected_q = 22'(sum_q[0] >>> 6) + 22'(tap_q);
+    assign first_i = signed'(store_word[31:16]);
+    assign first_q = signed'(store_word[15:0]);
+    assign average_i = 17'(first_i) + 17'(signed'(sum_i[0][15:0])) + 17'sd1;
+    assign average_q = 17'(first_q) + 17'(signed'(sum_q[0][15:0])) + 17'sd1;
 
-        // Correct the round's tap by the rounded correlation, or average the two halves
-        assign tap_i = slot[1] ? round_tap_i[16 * (unit + 2) +: 16] : (slot[2] && unit == 0) ? round_tap_i[64 +: 16] : round_tap_i[16 * unit +: 16];
-        assign tap_q = slot[1] ? round_tap_q[16 * (unit + 2) +: 16] : (slot[2] && unit == 0) ? round_tap_q[64 +: 16] : round_tap_q[16 * unit +: 16];
-        assign first_held_i = slot[1] ? first_i[unit + 2] : (slot[2] && unit == 0) ? first_i[4] : first_i[unit];
-        assign first_held_q = slot[1] ? first_q[unit + 2] : (slot[2] && unit == 0) ? first_q[4] : first_q[unit];
-        assign operand_i = refitting ? 22'(signed'(held_i[15:0])) : 22'(held_i >>> 6);
-        assign operand_q = refitting ? 22'(signed'(held_q[15:0])) : 22'(held_q >>> 6);
-        assign other_i = refitting ? 22'(first_held_i) : 22'(tap_i);
-        assign other_q = refitting ? 22'(first_held_q) : 22'(tap_q);
-        assign total_i = operand_i + other_i + 22'(refitting);
-        assign total_q = operand_q + other_q + 22'(refitting);
-        assign unit_value_i[unit] = refitting ? 16'(total_i >>> 1) : clip16(total_i);
-        assign unit_value_q[unit] = refitting ? 16'(total_q >>> 1) : clip16(total_q);
-    end
-
-    // Shift the symbols two taps a cycle, so that each accumulator finds its tap's symbol in one place
-    always_ff @(posedge clk) begin
-        if (valid[1]) begin
-            slot_symbols <= symbols_held;
-        end else begin
-            slot_symbols <= {slot_symbols[8:0], 6'd0};
+    // The first half goes to the traceback SRAM, and the refitted taps replace the second half
+    always_comb begin
+        next_sum_i = sum_i[0];
+        next_sum_q = sum_q[0];
+        if (converting && convert_first) begin
+            next_sum_i = 26'sd32;
+            next_sum_q = 26'sd32;
+        end else if (converting) begin
+            next_sum_i = 26'(clip16(corrected_i));
+            next_sum_q = 26'(clip16(corrected_q));
+        end else if (state == PRODUCT) begin
+            next_sum_i = 26'(average_i >>> 1);
+            next_sum_q = 26'(average_q >>> 1);
+        end else if (accumulating) begin
+            next_sum_i = accumulated_i;
+            next_sum_q = accumulated_q;
         end
     end
 
-    // The first half (10 to 73) is kept in first_*, the second in the sums once converted
+    assign store_write = converting && convert_first;
+    assign store_data = {clip16(corrected_i), clip16(corrected_q)};
+
+    // Step the symbols one tap a cycle. They are taken from the equalizer's window, which moves on
+    // only after valid[1] because a symbol lasts five cycles.
     always_ff @(posedge clk) begin
-        for (int j = 0; j < 5; j++) begin
-            logic selected;
-            logic signed [26:0] accumulated_i;
-            logic signed [26:0] accumulated_q;
-            logic signed [15:0] value_i;
-            logic signed [15:0] value_q;
-            selected = slot[j >> 1];
-            accumulated_i = unit_sum_i[j & 1];
-            accumulated_q = unit_sum_q[j & 1];
-            value_i = unit_value_i[j & 1];
-            value_q = unit_value_q[j & 1];
-            if (start) begin
-                sum_i[j] <= 27'sd32;
-                sum_q[j] <= 27'sd32;
-            end else if (selected && converting && convert_first) begin
-                first_i[j] <= value_i;
-                first_q[j] <= value_q;
-                sum_i[j] <= 27'sd32;
-                sum_q[j] <= 27'sd32;
-            end else if (selected && converting) begin
-                sum_i[j] <= 27'(value_i);
-                sum_q[j] <= 27'(value_q);
-            end else if (selected && refitting) begin
-                first_i[j] <= value_i;
-                first_q[j] <= value_q;
-            end else if (selected && step != 3'd0) begin
-                sum_i[j] <= accumulated_i;
-                sum_q[j] <= accumulated_q;
+        if (valid[1]) begin
+            tap_symbols <= symbols;
+        end else begin
+            tap_symbols <= {tap_symbols[11:0], 3'd0};
+        end
+    end
+
+    // The sums hold the second half (74 to 137) once converted, and then the refitted taps
+    always_ff @(posedge clk) begin
+        if (start) begin
+            for (int j = 0; j < 5; j++) begin
+                sum_i[j] <= 26'sd32;
+                sum_q[j] <= 26'sd32;
             end
+        end else if (rotate) begin
+            for (int j = 0; j < 4; j++) begin
+                sum_i[j] <= sum_i[j + 1];
+                sum_q[j] <= sum_q[j + 1];
+            end
+            sum_i[4] <= next_sum_i;
+            sum_q[4] <= next_sum_q;
         end
     end
 
     always_comb begin
         for (int j = 0; j < 5; j++) begin
-            taps[32 * j + 16 +: 16] = first_i[j];
-            taps[32 * j +: 16] = first_q[j];
+            taps[32 * j + 16 +: 16] = sum_i[j][15:0];
+            taps[32 * j +: 16] = sum_q[j][15:0];
         end
     end
 
@@ -218,13 +216,12 @@ module cfe_reestimator (
 
     logic [4:0]         product;
     logic               product_valid;
-    logic               multiply_valid;
+    logic [3:0]         multiply_step;
     logic [1:0]         product_kind;
-    logic [1:0]         multiply_kind;
     logic signed [11:0] multiplicand;
     logic signed [11:0] multiplier;
     logic signed [23:0] product_value;
-    logic signed [42:0] operand;
+    logic signed [23:0] product_addend;
     logic signed [42:0] horner;
     logic signed [42:0] horner_base;
     logic               horner_bit;
@@ -241,40 +238,39 @@ module cfe_reestimator (
 
     // Select the operands of one real product: kinds 0 and 1 add to the real part, 2 adds to and 3 subtracts from the imaginary part
     always_ff @(posedge clk) begin
-        logic [2:0]         tap;
-        logic [1:0]         kind;
-        logic signed [11:0] second_u_i;
-        logic signed [11:0] second_u_q;
-        logic signed [11:0] first_u_i;
-        logic signed [11:0] first_u_q;
-        tap = 3'(product >> 2);
+        logic [1:0] kind;
         kind = product[1:0];
-        second_u_i = clip12(16'(sum_i[tap]));
-        second_u_q = clip12(16'(sum_q[tap]));
-        first_u_i = clip12(first_i[tap]);
-        first_u_q = clip12(first_q[tap]);
-        multiplicand <= (kind == 2'd0 || kind == 2'd3) ? second_u_i : second_u_q;
-        multiplier <= (kind == 2'd0 || kind == 2'd2) ? first_u_i : first_u_q;
-        product_kind <= kind;
-        multiply_kind <= product_kind;
-        product_value <= multiplicand * multiplier;
+        if (state == PRODUCT && multiply_step == 4'd0) begin
+            multiplicand <= (kind == 2'd0 || kind == 2'd3) ? clip12(16'(sum_i[0])) : clip12(16'(sum_q[0]));
+            multiplier <= (kind == 2'd0 || kind == 2'd2) ? clip12(first_i) : clip12(first_q);
+            product_kind <= kind;
+            product_value <= 24'sd0;
+        end else if (multiply_step != 4'd0) begin
+            multiplier <= multiplier <<< 1;
+            product_value <= (product_value <<< 1) + product_addend;
+        end
     end
 
-    // Scale the imaginary part by 41722, most significant bit first
+    // Refit each tap and turn the ring with the last product of the tap, then read the next tap's first half.
+    // The SRAM is left alone while the equalizer finishes, so its read word holds through the products.
+    assign rotate = accumulating || converting || (state == PRODUCT && multiply_step == 4'd0 && product[1:0] == 2'd3);
+    assign store_read = (state == FETCH && fetch_wait == 2'd0 && store_free) || (state == PRODUCT && multiply_step == 4'd0 && product[1:0] == 2'd3 && product != 5'd19);
+    assign store_tap = converting ? convert_tap : (state == FETCH) ? 3'd0 : 3'(product[4:2] + 3'd1);
+
+    // Multiply one bit a cycle, most significant first; the sign bit weighs -2^11
+    assign product_addend = !multiplier[11] ? 24'sd0 : (multiply_step == 4'd12) ? -24'(multiplicand) : 24'(multiplicand);
+
+    // Scale the imaginary part by 41722, most significant bit first; phase_q holds its magnitude by then
     assign horner_bit = UPDATE_SCALE[bit_index];
     assign horner_base = (bit_index == 4'd15) ? 43'sd0 : horner <<< 1;
-    assign refit_begin = (state == REFIT) && !refitting && !product_valid && !multiply_valid;
     assign phase_negated = 26'(-phase_q);
     assign magnitude = phase_q[26] ? phase_negated : 26'(phase_q);
     assign fits = {remainder, horner[14]} >= 27'(phase_i);
     assign difference = 26'({remainder, horner[14]} - 27'(phase_i));
 
     always_ff @(posedge clk) begin
-        if (state == SIGN) begin
-            operand <= 43'(signed'({1'b0, magnitude}));
-        end
         if (state == SCALE) begin
-            horner <= horner_bit ? horner_base + operand : horner_base;
+            horner <= horner_bit ? horner_base + 43'(signed'({1'b0, phase_q[25:0]})) : horner_base;
         end else if (state == DIVIDE) begin
             horner <= horner <<< 1;
         end
@@ -284,14 +280,13 @@ module cfe_reestimator (
         if (!rst_n) begin
             state <= READY;
             count <= 8'd0;
-            convert <= 2'd0;
+            converting <= 1'b0;
             convert_first <= 1'b0;
-            refitting <= 1'b0;
-            refit_slot <= 2'd0;
-            slot <= 3'd0;
+            convert_tap <= 3'd0;
+            fetch_wait <= 2'd0;
             product <= 5'd0;
             product_valid <= 1'b0;
-            multiply_valid <= 1'b0;
+            multiply_step <= 4'd0;
             bit_index <= 4'd0;
             phase_i <= 27'sd0;
             phase_q <= 27'sd0;
@@ -306,22 +301,24 @@ module cfe_reestimator (
             end else if (sample_valid) begin
                 count <= count + 8'd1;
             end
-            slot <= {slot[1:0], valid[1] || (step[2] && boundary[4]) || refit_begin};
 
-            // Convert each half's sums after the last step of its 64th sample
-            if (step[2] && boundary[4]) begin
-                convert <= 2'd3;
+            // Convert each half's sums after the last tap of its 64th sample
+            if (valid[6] && boundary[6]) begin
+                converting <= 1'b1;
                 convert_first <= !count[7];
+                convert_tap <= 3'd0;
             end else if (converting) begin
-                convert <= convert - 2'd1;
+                convert_tap <= convert_tap + 3'd1;
+                if (convert_tap == 3'd4) begin
+                    converting <= 1'b0;
+                end
             end
 
             // Add each product into the phase sum
-            product_valid <= (state == PRODUCT);
-            multiply_valid <= product_valid;
-            if (multiply_valid) begin
-                if (multiply_kind[1]) begin
-                    phase_q <= multiply_kind[0] ? phase_q - 27'(product_value) : phase_q + 27'(product_value);
+            product_valid <= (multiply_step == 4'd1);
+            if (product_valid) begin
+                if (product_kind[1]) begin
+                    phase_q <= product_kind[0] ? phase_q - 27'(product_value) : phase_q + 27'(product_value);
                 end else begin
                     phase_i <= phase_i + 27'(product_value);
                 end
@@ -330,40 +327,53 @@ module cfe_reestimator (
             if (start) begin
                 state <= COLLECT;
                 done <= 1'b0;
-                refitting <= 1'b0;
             end else case (state)
                 COLLECT: begin
                     product <= 5'd0;
                     phase_i <= 27'sd0;
                     phase_q <= 27'sd0;
-                    if (convert == 2'd1 && !convert_first) begin
-                        state <= PRODUCT;
+                    if (converting && convert_tap == 3'd4 && !convert_first) begin
+                        state <= FETCH;
+                    end
+                end
+
+                // Read tap 0's first half once the equalizer has finished with the SRAM
+                FETCH: begin
+                    if (fetch_wait != 2'd0) begin
+                        fetch_wait <= fetch_wait - 2'd1;
+                        if (fetch_wait == 2'd1) begin
+                            state <= PRODUCT;
+                        end
+                    end else if (store_free) begin
+                        fetch_wait <= 2'd3;
                     end
                 end
 
                 PRODUCT: begin
-                    product <= product + 5'd1;
-                    if (product == 5'd19) begin
-                        state <= REFIT;
+                    if (multiply_step == 4'd0) begin
+                        multiply_step <= 4'd12;
+                    end else begin
+                        multiply_step <= multiply_step - 4'd1;
                     end
-                end
-
-                // Average the halves once the last product has left the multiplier
-                REFIT: begin
-                    if (refitting) begin
-                        refit_slot <= refit_slot + 2'd1;
-                        if (refit_slot == 2'd2) begin
-                            refitting <= 1'b0;
-                            state <= SIGN;
+                    if (multiply_step == 4'd1) begin
+                        product <= product + 5'd1;
+                        if (product == 5'd19) begin
+                            state <= DRAIN;
                         end
-                    end else if (refit_begin) begin
-                        refitting <= 1'b1;
-                        refit_slot <= 2'd0;
                     end
                 end
 
+                // Wait for the last product to reach the phase sum
+                DRAIN: begin
+                    if (!product_valid) begin
+                        state <= SIGN;
+                    end
+                end
+
+                // Keep the sign and scale the magnitude in place
                 SIGN: begin
                     negative <= phase_q[26];
+                    phase_q <= 27'(magnitude);
                     bit_index <= 4'd15;
                     state <= SCALE;
                 end
