@@ -613,22 +613,25 @@ Schedule
      - 180
    * - Round: equalize, 148 symbols of 11 cycles
      - 1,630
-   * - Round: tap load, traceback with re-estimation alongside
+   * - Round: tap load and turn, traceback
      - 200
-   * - Round: soft values, 116 symbols of 3 cycles
-     - 360
-   * - Round: offset update and refitted taps
-     - 60
+   * - Round: soft values with the re-estimator fed alongside, symbols 3 to 144 of 5 cycles
+     - 720
+   * - Round: offset update (serial tap products) and refitted taps
+     - 300
    * - Round: second derotation (not after the last round)
      - 640
    * - Total, search and three rounds
-     - 9,300
+     - 11,100
 
 Each lane has one multiplier for the four products of a sample, so the
 broadcast gives one sample every four cycles. The fit keeps its window sums in
 the copy SRAM (words 168 to 173) and takes 444 cycles from ``fit_start`` to
-``fit_done``. The measured figures are those of the lane and winner unit
-testbenches at ``LANES`` = 8.
+``fit_done``. The equalizer's round takes about 2,870 cycles, because its
+soft pass shares the branch-metric lanes at five cycles a symbol and its tap
+products use one serial multiplier. The measured figures are those of the
+lane, winner and equalizer unit testbenches at ``LANES`` = 8. The bench's
+sustained workload measures the whole burst (``burst_cycles``).
 
 The equalizer evaluates all predecessors of one new state in a cycle, so
 eight states take eight cycles. A state's new path metric must reach the
