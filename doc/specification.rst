@@ -717,7 +717,10 @@ Clock gating
 
 Clock gates (``sg13g2_slgcp_1`` in ``cfe_clock_gate``, test enable on
 ``scan_en``) stop every lane except the winner during rounds, and stop the
-equalizer and re-estimator during the search.
+equalizer and re-estimator during the search. Every gate is open while the
+core reset is asserted, because a unit behind a closed gate would see no
+clock edge and could keep its power-up state when the reset is released
+without a falling edge of its own.
 
 Floorplan
 ---------

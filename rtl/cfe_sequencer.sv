@@ -159,7 +159,7 @@ module cfe_sequencer #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state            <= IDLE;
-            delay            <= 4'd0;
+            delay            <= IDLE_GUARD;
             searching        <= 1'b0;
             bank             <= 1'b0;
             burst_mod        <= 1'b0;
@@ -179,7 +179,7 @@ module cfe_sequencer #(
             derotate_pulse   <= 1'b0;
             fit_pulse        <= 1'b0;
             winner_pulse     <= 1'b0;
-            hub_clock_enable <= 1'b0;
+            hub_clock_enable <= 1'b1;
             apply_allowed    <= 1'b1;
             bc_start         <= 1'b0;
             bc_bank          <= 1'b0;
@@ -212,6 +212,7 @@ module cfe_sequencer #(
             case (state)
                 // Take the oldest full bank once a slot and the configuration are ready
                 IDLE: begin
+                    hub_clock_enable <= 1'b0;
                     if (delay == 4'd0 && config_valid && (|bank_full) && !slot_busy[slot]) begin
                         bank          <= bank_next;
                         burst_mod     <= bank_mod[bank_next];
@@ -354,10 +355,13 @@ module cfe_sequencer #(
         end
     end
 
-    // Register the lane-side commands again, since they cross the spine to the lane band
+    // Register the lane-side commands again, since they cross the spine to the lane band.
+    // The lane and hub clock gates stay open during reset and close in the guard after it.
+    // A reset that is already low when simulation starts has no edge, so a gated unit
+    // takes it only on a clock edge and would otherwise keep its power-up state.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_clock_enable <= '0;
+            lane_clock_enable <= '1;
             lane_mod          <= 1'b0;
             lane_tsc          <= 3'd0;
             lane_correction   <= 24'd0;
