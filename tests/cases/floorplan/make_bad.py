@@ -1,62 +1,67 @@
-# Bad databases for the floorplan check
+# Bad databases for the floorplan check, one case a run
 
+import json
 import os
 import sys
 
 import odb
 from openroad import Design, Tech
 
-source, folder = sys.argv[1], sys.argv[2]
+source, folder, case = sys.argv[1], sys.argv[2], sys.argv[3]
 os.makedirs(folder, exist_ok=True)
+tech = Tech()
+design = Design(tech)
+design.readDb(source)
+block = design.getBlock()
 
 
-def load():
-    design = Design(Tech())
-    design.readDb(source)
-    return design, design.getBlock()
-
-
-def sram(block, prefix):
+def sram(prefix):
     return next(inst for inst in block.getInsts() if inst.getName().replace("\\", "").startswith(prefix)
                 and inst.getMaster().isBlock())
 
 
-# Turn copy 4 in row B back to R0
-design, block = load()
-inst = sram(block, "g_lane[4].")
-x, y = inst.getLocation()
-inst.setOrient("R0")
-inst.setLocation(x, y)
-design.writeDb(f"{folder}/turned_sram.odb")
-print("wrote turned_sram.odb: copy 4 in R0")
+if case == "turned_sram":
+    # Turn copy 4 in row B back to R0
+    inst = sram("g_lane[4].")
+    x, y = inst.getLocation()
+    inst.setPlacementStatus("PLACED")
+    inst.setOrient("R0")
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+    note = "copy 4 in R0"
+elif case == "off_grid_sram":
+    # Move copy 0 by 1 nm, off the manufacturing grid
+    inst = sram("g_lane[0].")
+    x, y = inst.getLocation()
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(x + 1, y)
+    inst.setPlacementStatus("FIRM")
+    note = "copy 0 off the 5 nm grid"
+elif case == "moved_pin":
+    # Swap two south pins
+    pins = [block.findBTerm(name).getBPins()[0] for name in ("smp_i[0]", "rpt_data[0]")]
+    boxes = [pin.getBoxes()[0] for pin in pins]
+    shapes = [(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in boxes]
+    for pin, box, shape in zip(pins, boxes, reversed(shapes)):
+        odb.dbBox_destroy(box)
+        odb.dbBox_create(pin, *shape)
+    note = "smp_i[0] and rpt_data[0] swapped"
+elif case == "cell_in_halo":
+    # Put one inverter into the pin-edge halo of copy 0
+    box = sram("g_lane[0].").getBBox()
+    cell = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_inv_1")
+    cell.setLocation(box.xMin() + 10000, box.yMin() - 20000)
+    note = f"{cell.getName()} below copy 0"
+elif case == "broken_chain":
+    # Cut chain 3 before its tenth flop, which then shifts its own value
+    chains = json.load(open(os.path.join(os.path.dirname(source), "scan_chains.json")))
+    flop = block.findInst(chains[3]["flops"][9])
+    scan_data = flop.findITerm("SCD")
+    scan_data.disconnect()
+    scan_data.connect(flop.findITerm("Q").getNet())
+    note = f"chain 3 cut before {flop.getName()}"
+else:
+    sys.exit(f"error: unknown case {case}")
 
-# Swap two south pins
-design, block = load()
-first = block.findBTerm("smp_i[0]").getBPins()[0]
-second = block.findBTerm("rpt_data[0]").getBPins()[0]
-boxes = [(pin, pin.getBoxes()[0]) for pin in (first, second)]
-shapes = [(box.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax()) for _, box in boxes]
-for (pin, box), shape in zip(boxes, reversed(shapes)):
-    odb.dbBox_destroy(box)
-    odb.dbBox_create(pin, *shape)
-design.writeDb(f"{folder}/moved_pin.odb")
-print("wrote moved_pin.odb: smp_i[0] and rpt_data[0] swapped")
-
-# Put one cell into the pin-edge halo of copy 0
-design, block = load()
-box = sram(block, "g_lane[0].").getBBox()
-cell = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_inv_1")
-cell.setLocation(box.xMin() + 10000, box.yMin() - 20000)
-design.writeDb(f"{folder}/cell_in_halo.odb")
-print(f"wrote cell_in_halo.odb: {cell.getName()} below copy 0")
-
-# Cut chain 3 after its first flop
-design, block = load()
-net = block.findBTerm("scan_in[3]").getNet()
-first = next(iterm.getInst() for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD")
-following = [iterm for iterm in first.findITerm("Q").getNet().getITerms() if iterm.getMTerm().getName() == "SCD"]
-for iterm in following:
-    iterm.disconnect()
-    iterm.connect(iterm.getInst().findITerm("Q").getNet())
-design.writeDb(f"{folder}/broken_chain.odb")
-print("wrote broken_chain.odb: chain 3 cut after its first flop")
+design.writeDb(f"{folder}/{case}.odb")
+print(f"wrote {folder}/{case}.odb: {note}")

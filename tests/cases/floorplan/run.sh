@@ -5,16 +5,16 @@ good=$1
 folder=${FLOW_BUILD:-build/flow}/tests
 openroad=${OPENROAD:-openroad}
 missed=0
-
-echo "making bad databases from $good"
-$openroad -no_splash -python -exit tests/cases/floorplan/make_bad.py "$good" "$folder" || exit 1
+mkdir -p "$folder"
 
 echo "checking the good database, which must pass"
 if ! $openroad -no_splash -python -exit scripts/check_floorplan.py "$good" > "$folder/good.txt" 2>&1; then
     echo "MISS good database fails:"; grep FAIL "$folder/good.txt"; missed=1
 fi
 
-for case in turned_sram moved_pin cell_in_halo broken_chain; do
+for case in turned_sram off_grid_sram moved_pin cell_in_halo broken_chain; do
+    echo "making $case from $good"
+    $openroad -no_splash -python -exit tests/cases/floorplan/make_bad.py "$good" "$folder" $case 2>&1 | grep "^wrote\|^error" || exit 1
     echo "checking $case, which must fail"
     if $openroad -no_splash -python -exit scripts/check_floorplan.py "$folder/$case.odb" \
         ${FLOW_BUILD:-build/flow}/floorplan.json > "$folder/$case.txt" 2>&1; then
@@ -31,6 +31,15 @@ if sed -n '/^ci: reading/,/^ci: constraints checked/p' "$folder/unmatched.log" |
     sed -n '/^ci: reading/,/^ci: constraints checked/p' "$folder/unmatched.log" | grep "WARNING STA" | head -2
 else
     echo "MISS unmatched constraint raised no warning"; missed=1
+fi
+
+echo "checking constraints that leave the ports unconstrained, which must fail"
+CI_MODE=func CI_DB=$good CI_SDC=tests/cases/floorplan/unconstrained.sdc \
+    $openroad -no_splash -exit -log "$folder/unconstrained.log" flow/ci_checks.tcl > /dev/null 2>&1
+if sed -n '/^ci: reading/,/^ci: constraints checked/p' "$folder/unconstrained.log" | grep -q "WARNING\|Warning"; then
+    sed -n '/^ci: reading/,/^ci: constraints checked/p' "$folder/unconstrained.log" | grep "WARNING\|Warning" | head -2
+else
+    echo "MISS check_setup raised no warning"; missed=1
 fi
 
 if [ $missed -ne 0 ]; then

@@ -1,0 +1,18 @@
+# Database, views and parasitics for a flow stage
+
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set_thread_count $::env(THREADS)
+
+read_db $input_db
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Wire parasitics from the platform's correlation, and the signal layers
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+if {[info exists sdc_file]} {
+    read_sdc $sdc_file
+}
