@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/cfe.toml
 
-.PHONY: all test ci signoff cases four-state model-check clean
+.PHONY: all test early ci signoff cases four-state model-check clean
 
 all: test
 
@@ -30,8 +30,12 @@ four-state:
 
 include flow/flow.mk
 
+# Hold the placed design's constraints to the limits, as CI does
+early: $(FLOW_BUILD)/3_place.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+
 # Everything CI runs, in order
-ci: test model-check four-state ci-flow
+ci: test model-check four-state ci-flow early
 
 # Rebuild the level from a clean checkout and sign it off
 signoff: final
