@@ -20,6 +20,7 @@ module cfe_bank_mux #(
     logic [LANES-1:0]    valid_stage;
     logic [3:0]          select_stage;
     logic                selected_valid;
+    logic [31:0]         selected_data;
 
     // Request to the lanes. A word returns exactly 6 edges after the equalizer's
     // request edge: this register (1), the lane's SRAM input flops (2), the macro
@@ -55,15 +56,17 @@ module cfe_bank_mux #(
     // Winning lane's word to the hub
     always_comb begin
         selected_valid = 1'b0;
+        selected_data = '0;
         for (int lane = 0; lane < LANES; lane++) begin
             if (select_stage == 4'(lane)) begin
                 selected_valid = valid_stage[lane];
             end
+            selected_data = selected_data | (data_stage[32 * lane +: 32] & {32{select_stage == 4'(lane)}});
         end
     end
 
     always_ff @(posedge clk) begin
-        copy_data <= data_stage[select_stage * 32 +: 32];
+        copy_data <= selected_data;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -88,12 +88,25 @@ module cfe_equalizer (
     logic [19:0]        fit_rotate_q;
     logic [2:0]   turn_index;
     logic [2:0]   turn_store;
+    logic [15:0]  turn_tap_i;
+    logic [15:0]  turn_tap_q;
 
     // Turn each tap by x(1) as an unturn of the tap turned a quarter forward; the re-estimator shares the unit
     assign turn_index = (turn_step < 3'd5) ? turn_step : 3'd0;
     assign turn_store = turn_step - 3'd2;
-    assign rotate_in_i = (phase == TURN) ? -20'(signed'(tap_q[16 * turn_index +: 16])) : signed'(fit_rotate_i);
-    assign rotate_in_q = (phase == TURN) ? 20'(signed'(tap_i[16 * turn_index +: 16])) : signed'(fit_rotate_q);
+    assign rotate_in_i = (phase == TURN) ? -20'(signed'(turn_tap_q)) : signed'(fit_rotate_i);
+    assign rotate_in_q = (phase == TURN) ? 20'(signed'(turn_tap_i)) : signed'(fit_rotate_q);
+
+    // Select and write taps by an equality test on constant slices. A variable part-select
+    // is avoided because its write-back by Yosys is a negative-base select that Verilator misreads.
+    always_comb begin
+        turn_tap_i = '0;
+        turn_tap_q = '0;
+        for (int j = 0; j < 5; j++) begin
+            turn_tap_i = turn_tap_i | (tap_i[16 * j +: 16] & {16{turn_index == 3'(j)}});
+            turn_tap_q = turn_tap_q | (tap_q[16 * j +: 16] & {16{turn_index == 3'(j)}});
+        end
+    end
 
     cfe_equalizer_unturn #(
         .WIDTH (20)
@@ -112,12 +125,20 @@ module cfe_equalizer (
                 tap_q[16 * j +: 16] <= refit_taps[32 * j +: 16];
             end
         end else if (phase == LOAD && copy_valid) begin
-            tap_i[16 * load_count +: 16] <= copy_data[31:16];
-            tap_q[16 * load_count +: 16] <= copy_data[15:0];
+            for (int j = 0; j < 5; j++) begin
+                if (load_count == 3'(j)) begin
+                    tap_i[16 * j +: 16] <= copy_data[31:16];
+                    tap_q[16 * j +: 16] <= copy_data[15:0];
+                end
+            end
         end
         if (phase == TURN && turn_step >= 3'd2) begin
-            turned_i[17 * turn_store +: 17] <= rotate_out_i[16:0];
-            turned_q[17 * turn_store +: 17] <= rotate_out_q[16:0];
+            for (int j = 0; j < 5; j++) begin
+                if (turn_store == 3'(j)) begin
+                    turned_i[17 * j +: 17] <= rotate_out_i[16:0];
+                    turned_q[17 * j +: 17] <= rotate_out_q[16:0];
+                end
+            end
         end
     end
 
@@ -471,8 +492,12 @@ module cfe_equalizer (
     end
 
     always_ff @(posedge clk) begin
-        if (stage_c && stage_c_state != 3'd7) begin
-            decisions[3 * stage_c_state +: 3] <= best_state;
+        if (stage_c) begin
+            for (int s = 0; s < 7; s++) begin
+                if (stage_c_state == 3'(s)) begin
+                    decisions[3 * s +: 3] <= best_state;
+                end
+            end
         end
     end
 
@@ -532,7 +557,12 @@ module cfe_equalizer (
     logic [2:0]  store_tap;
     logic [31:0] store_data;
 
-    assign path_next = sram_read_data[3 * path_state +: 3];
+    always_comb begin
+        path_next = '0;
+        for (int s = 0; s < 8; s++) begin
+            path_next = path_next | (sram_read_data[3 * s +: 3] & {3{path_state == 3'(s)}});
+        end
+    end
     assign path_symbol = own_symbol(round_mod, path_next);
 
     // Follow the decisions from the tail state and pack ten symbols a word

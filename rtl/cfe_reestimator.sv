@@ -146,8 +146,15 @@ module cfe_reestimator (
     assign accumulated_q = sum_q[0] + 26'(flipped_q) + 26'(negate_q);
 
     // Correct the round's tap by the rounded correlation, or average the two halves
-    assign tap_i = round_tap_i[16 * convert_tap +: 16];
-    assign tap_q = round_tap_q[16 * convert_tap +: 16];
+    always_comb begin
+        tap_i = '0;
+        tap_q = '0;
+        for (int j = 0; j < 5; j++) begin
+            tap_i = tap_i | (round_tap_i[16 * j +: 16] & {16{convert_tap == 3'(j)}});
+            tap_q = tap_q | (round_tap_q[16 * j +: 16] & {16{convert_tap == 3'(j)}});
+        end
+    end
+
     assign corrected_i = 22'(sum_i[0] >>> 6) + 22'(tap_i);
     assign corrected_q = 22'(sum_q[0] >>> 6) + 22'(tap_q);
     assign first_i = signed'(store_word[31:16]);

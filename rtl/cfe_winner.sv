@@ -52,6 +52,7 @@ module cfe_winner #(
     logic        word_pending;
     logic [4:0]  minimum_count;
     logic        lower;
+    logic [27:0] selected_residual;
     logic [27:0] candidate_residual;
     logic [27:0] lowest;
     logic [28:0] difference;
@@ -73,12 +74,20 @@ module cfe_winner #(
     logic [15:0] scan_word;
     logic [15:0] best_word;
     logic [3:0]  best_lane;
+    logic [1:0]  best_window;
 
     assign divisor = lane_energy[4 * 28 +: 28];
 
     // Register the selected residual, since the lanes' buses arrive from across the band
+    always_comb begin
+        selected_residual = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            selected_residual = selected_residual | (lane_residual[28 * lane +: 28] & {28{select_count == 4'(lane)}});
+        end
+    end
+
     always_ff @(posedge clk) begin
-        candidate_residual <= lane_residual[select_count * 28 +: 28];
+        candidate_residual <= selected_residual;
     end
 
     cfe_lane_adder #(
@@ -158,13 +167,20 @@ module cfe_winner #(
     // Scan in tie order, replacing the best only on a strictly lower word. Respin A1
     // puts its margin subtraction between lane 4's register and this mux, so the mux
     // takes a one-hot select from flops and nothing else may be added on that path.
-    assign scan_lane = SCAN_ORDER[scan_count * 4 +: 4];
+    always_comb begin
+        scan_lane = '0;
+        for (int position = 0; position < LANES; position++) begin
+            scan_lane = scan_lane | (SCAN_ORDER[4 * position +: 4] & {4{scan_count == 4'(position)}});
+        end
+    end
 
     always_comb begin
         next_select = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-            if (scan_count != LAST_LANE && SCAN_ORDER[(scan_count + 4'd1) * 4 +: 4] == 4'(lane)) begin
-                next_select[lane] = 1'b1;
+            for (int position = 0; position < LANES - 1; position++) begin
+                if (scan_count == 4'(position) && SCAN_ORDER[4 * (position + 1) +: 4] == 4'(lane)) begin
+                    next_select[lane] = 1'b1;
+                end
             end
         end
     end
@@ -182,6 +198,13 @@ module cfe_winner #(
                 best_word <= scan_word;
                 best_lane <= scan_lane;
             end
+        end
+    end
+
+    always_comb begin
+        best_window = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            best_window = best_window | (lane_window[2 * lane +: 2] & {2{best_lane == 4'(lane)}});
         end
     end
 
@@ -251,7 +274,7 @@ module cfe_winner #(
                 end
                 FINISH: begin
                     winner_lane <= best_lane;
-                    winner_window <= lane_window[best_lane * 2 +: 2];
+                    winner_window <= best_window;
                     done <= 1'b1;
                     state <= IDLE;
                 end
