@@ -4,10 +4,10 @@ Manosque-CFE specification
 The block estimates the carrier frequency offset and the channel of each GSM or
 EDGE normal burst, equalizes the burst, and hands its soft bits to the channel
 decoder. It sits in the receive spine between the channel filter and the
-decoder. It is one flat level, ``cfe``, in IHP SG13G2 at 138.67 MHz, with about
-33,000 cells and ``LANES`` + 4 single-port SRAMs of 256 words of 32 bits
-(``RM_IHPSG13_1P_256x32_c2_bm_bist``). ``LANES`` is 8 unless this document
-says otherwise, and may be 6 to 9.
+decoder. It is one flat level, ``cfe``, in IHP SG13G2 at 138.67 MHz, with
+``LANES`` + 4 single-port SRAMs of 256 words of 32 bits
+(``RM_IHPSG13_1P_256x32_c2_bm_bist``). ``LANES`` may be 6 to 9 and is 6, which
+covers offsets from -1000 Hz to +250 Hz on the grid (section *Sizes*).
 
 The ports and ring registers are given in *Manosque-CFE interface*. This
 document gives the function, exactly enough for the reference model
@@ -630,7 +630,7 @@ the copy SRAM (words 168 to 173) and takes 444 cycles from ``fit_start`` to
 ``fit_done``. The equalizer's round takes about 2,870 cycles, because its
 soft pass shares the branch-metric lanes at five cycles a symbol and its tap
 products use one serial multiplier. The measured figures are those of the
-lane, winner and equalizer unit testbenches at ``LANES`` = 8. The bench's
+lane, winner and equalizer unit testbenches at ``LANES`` = 8, the count at which they were first run. The bench's
 sustained workload measures the whole burst (``burst_cycles``).
 
 The equalizer evaluates all predecessors of one new state in a cycle, so
@@ -722,6 +722,20 @@ core reset is asserted, because a unit behind a closed gate would see no
 clock edge and could keep its power-up state when the reset is released
 without a falling edge of its own.
 
+Sizes
+-----
+
+The first synthesis of the full design at ``LANES`` = 8 gave about 125,000
+cells with the first lane and equalizer, and after the lane's and the
+equalizer's area cuts a lane is about 3,200 cells and the equalizer with the
+re-estimator about 23,000, with 7,700 for the rest (area-mapped synthesis of
+each unit). Every permitted ``LANES`` then lies well above the planned
+33,000 cells: about 49,000 at 6 and 56,000 at 8. ``LANES`` is set to 6, the
+value nearest the plan. Lane 4 stays the zero-offset lane, so the grid runs
+from -1000 Hz to +250 Hz, and a burst more than about 375 Hz above zero is
+searched 125 Hz or more off and left to the rounds. The synthesis at the
+chosen ``LANES`` is recorded in the runs table.
+
 Floorplan
 ---------
 
@@ -737,13 +751,13 @@ synthesized area and the SRAM slots from ``LANES``.
      - Contents
      - Orientation
    * - A, against the north edge
-     - copies 0 to 3
+     - copies 0 to ``LANES``/2 - 1 (0 to 2 at ``LANES`` = 6)
      - R0, pins south
    * - Lane band
      - lane logic, winner compare, bank mux
      -
    * - B
-     - copies 4 to 7, two each side of the spine
+     - the other copies, split each side of the spine (3 to 5 at ``LANES`` = 6)
      - MX, pins north
    * - C, back to back with B
      - capture A, capture B, traceback, output

@@ -40,6 +40,9 @@ UPDATE_SCALE = 41722
 DATA_SYMBOLS = list(range(3, 61)) + list(range(87, 145))
 MAX_ROUNDS = 3
 
+# The design's lane count, as set from the first synthesis
+LANES = 6
+
 
 def saturate(value, bits):
     low = -(1 << (bits - 1))
@@ -448,7 +451,7 @@ def pairs(values_i, values_q):
     return [[int(i), int(q)] for i, q in zip(values_i, values_q)]
 
 
-def search(samples_i, samples_q, mod, tsc, lanes=8, a1=False):
+def search(samples_i, samples_q, mod, tsc, lanes=LANES, a1=False):
     """Derotate and fit every lane, then compare them."""
     fits = []
     copies = []
@@ -478,7 +481,7 @@ def search(samples_i, samples_q, mod, tsc, lanes=8, a1=False):
     return fits, copies, records, words, winner
 
 
-def process_burst(samples, mod, tsc, burst_id, force_rounds, threshold, lanes=8, a1=False):
+def process_burst(samples, mod, tsc, burst_id, force_rounds, threshold, lanes=LANES, a1=False):
     """Process one burst of 156 (I, Q) samples; return soft words, report, trace."""
     if not 6 <= lanes <= 9:
         raise ValueError("LANES must be 6 to 9")

@@ -34,7 +34,7 @@ def junk_samples(rng, count, level=300):
 
 
 class Case:
-    def __init__(self, name, control=0, threshold=DEFAULT_THRESHOLD, lanes=8):
+    def __init__(self, name, control=0, threshold=DEFAULT_THRESHOLD, lanes=cfe_model.LANES):
         self.name = name
         self.control = control
         self.threshold = threshold
@@ -186,7 +186,7 @@ def threshold_cases():
     return cases
 
 
-def lane_residuals(samples, mod, tsc, lanes=8):
+def lane_residuals(samples, mod, tsc, lanes=cfe_model.LANES):
     """Residual of every lane and lane 4's training energy, all lanes at once."""
     words = np.array([cfe_model.frequency_word(mod, lane, 0) for lane in range(lanes)], dtype=np.int64)
     y_i, y_q, _ = cfe_model.derotate(samples[:, 0], samples[:, 1], words[:, None])

@@ -109,7 +109,7 @@ def test_tie_order():
 
     # check the all-zero burst and its degenerate training energy
     soft, report, trace = cfe_model.process_burst(np.zeros((156, 2), dtype=int), 1, 0, 3, 0, 0x200)
-    assert trace["words"] == [0] * 8 and trace["winner"] == 4
+    assert trace["words"] == [0] * cfe_model.LANES and trace["winner"] == 4
 
 
 def test_sample_capture():

@@ -1,7 +1,7 @@
 // Manosque-CFE top level
 
 module cfe #(
-    parameter int LANES = 8
+    parameter int LANES = 6
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,

@@ -21,14 +21,15 @@ def sram(prefix):
 
 
 if case == "turned_sram":
-    # Turn copy 4 in row B back to R0
-    inst = sram("g_lane[4].")
+    # Turn the first copy of row B back to R0
+    first_b = (int(os.environ["LANES"]) + 1) // 2
+    inst = sram(f"g_lane[{first_b}].")
     x, y = inst.getLocation()
     inst.setPlacementStatus("PLACED")
     inst.setOrient("R0")
     inst.setLocation(x, y)
     inst.setPlacementStatus("FIRM")
-    note = "copy 4 in R0"
+    note = f"copy {first_b} in R0"
 elif case == "off_grid_sram":
     # Move copy 0 by 1 nm, off the manufacturing grid
     inst = sram("g_lane[0].")
@@ -60,6 +61,20 @@ elif case == "broken_chain":
     scan_data.disconnect()
     scan_data.connect(flop.findITerm("Q").getNet())
     note = f"chain 3 cut before {flop.getName()}"
+elif case == "no_metal5_straps":
+    # Remove the core grid's Metal5 straps beside the SRAMs
+    srams = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    removed = 0
+    for net in (block.findNet("VDD"), block.findNet("VSS")):
+        for wire in net.getSWires():
+            for shape in list(wire.getWires()):
+                if shape.isVia() or shape.getTechLayer().getName() != "Metal5":
+                    continue
+                if not any(shape.xMin() < box.xMax() and box.xMin() < shape.xMax() and shape.yMin() < box.yMax()
+                           and box.yMin() < shape.yMax() for box in srams):
+                    odb.dbSBox_destroy(shape)
+                    removed += 1
+    note = f"{removed} Metal5 strap shapes removed"
 else:
     sys.exit(f"error: unknown case {case}")
 

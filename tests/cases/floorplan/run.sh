@@ -12,16 +12,33 @@ if ! $openroad -no_splash -python -exit scripts/check_floorplan.py "$good" > "$f
     echo "MISS good database fails:"; grep FAIL "$folder/good.txt"; missed=1
 fi
 
-for case in turned_sram off_grid_sram moved_pin cell_in_halo broken_chain; do
-    echo "making $case from $good"
-    $openroad -no_splash -python -exit tests/cases/floorplan/make_bad.py "$good" "$folder" $case 2>&1 | grep "^wrote\|^error" || exit 1
-    echo "checking $case, which must fail"
+# Run the bad cases three at a time, each in its own single-threaded session
+run_case() {
+    case=$1
+    $openroad -no_splash -python -exit tests/cases/floorplan/make_bad.py "$good" "$folder" $case > "$folder/$case.make.txt" 2>&1
+    if ! grep -q "^wrote" "$folder/$case.make.txt"; then
+        echo "MISS $case could not be made:"; tail -3 "$folder/$case.make.txt"; return 1
+    fi
+    grep "^wrote" "$folder/$case.make.txt"
     if $openroad -no_splash -python -exit scripts/check_floorplan.py "$folder/$case.odb" \
         ${FLOW_BUILD:-build/flow}/floorplan.json > "$folder/$case.txt" 2>&1; then
-        echo "MISS $case passed"; missed=1
-    else
-        grep FAIL "$folder/$case.txt" | head -3
+        echo "MISS $case passed"; return 1
     fi
+    echo "$case fails as it must:"; grep FAIL "$folder/$case.txt" | head -3
+}
+
+for batch in "turned_sram off_grid_sram moved_pin" "cell_in_halo broken_chain no_metal5_straps"; do
+    echo "making and checking $batch, each of which must fail"
+    for case in $batch; do
+        run_case $case > "$folder/$case.result" 2>&1 &
+    done
+    wait
+    for case in $batch; do
+        cat "$folder/$case.result"
+        if grep -q "^MISS" "$folder/$case.result"; then
+            missed=1
+        fi
+    done
 done
 
 echo "checking an exception that matches nothing, which must fail"
