@@ -1,0 +1,64 @@
+Runs
+====
+
+One row a run that decided something. Each run is named by its record (or
+its make command) and the commit of the RTL it ran on. Figures before global
+route have no overflow or DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r01 model evaluation
+     - ``ee8f789``
+     - reference model
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r02 first synthesis, LANES = 8
+     - ``fd32c3f``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 125,000 cells
+   * - r03 first bench on the whole RTL
+     - ``bd77782``
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r04 random start states
+     - ``110ca5a``
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``make place``, LANES = 8
+     - ``110ca5a``
+     - detailed placement
+     - -6.81
+     - -4,499
+     - -0.46
+     - n/a
+     - n/a
+     - 993,705 um2 cells, 61.6% placed
