@@ -125,20 +125,17 @@ module cfe_capture (
         end
     end
 
-    // Shift the skid entries, which never take a push while both are full
+    // Shift the skid entries, which never take a push while both are full. The
+    // free entry takes the port's fields whether or not a sample arrives, so that
+    // smp_valid reaches only the count. An entry is read only once the count covers it.
     always_ff @(posedge clk) begin
-        if (pop) begin
-            if (push && skid_count == 2'd1) begin
-                skid_head <= incoming;
-            end else begin
-                skid_head <= skid_tail;
-            end
-        end else if (push) begin
-            if (skid_count == 2'd0) begin
-                skid_head <= incoming;
-            end else begin
-                skid_tail <= incoming;
-            end
+        if (pop ? skid_count == 2'd1 : skid_count == 2'd0) begin
+            skid_head <= incoming;
+        end else if (pop) begin
+            skid_head <= skid_tail;
+        end
+        if (!pop && skid_count == 2'd1) begin
+            skid_tail <= incoming;
         end
     end
 

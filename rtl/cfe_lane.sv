@@ -111,11 +111,11 @@ module cfe_lane #(
         end
     endfunction
 
+    logic        start;
     logic        derotating;
-    logic [1:0]  setup_count;
+    logic [3:0]  setup_step;
     logic [24:0] phase;
-    logic [24:0] phase_a;
-    logic [24:0] phase_b;
+    logic [24:0] phase_addend;
     logic        phase_subtract;
     logic [24:0] phase_sum;
     logic        sample_take;
@@ -123,9 +123,12 @@ module cfe_lane #(
     logic [9:0]  rounded_phase;
     logic [1:0]  quadrant;
     logic [6:0]  table_index;
+    logic [6:0]  lookup_index;
+    logic [7:0]  lookup_mirror;
+    logic [1:0]  lookup_quadrant;
     logic [7:0]  sine_index;
+    logic        sine_negate;
     logic [10:0] sine_value;
-    logic        table_negate;
 
     logic signed [11:0] pair_i;
     logic signed [11:0] pair_q;
@@ -188,63 +191,65 @@ module cfe_lane #(
     logic        hub_stage_issue;
     logic        hub_stage_macro;
 
-    // Phase adder, shared by the frequency latch, the P0 steps and the phase steps
-    always_comb begin
-        phase_a = phase;
-        phase_b = {read_data[23:0], 1'b0};
-        phase_subtract = 1'b0;
-        if (derotate_start) begin
-            phase_a = {1'b0, lane_mod ? BASE_8PSK : BASE_GMSK};
-            phase_b = {1'b0, lane_correction};
-        end else if (setup_count == 2'd1) begin
-            phase_b = {phase[22:0], 2'b00};
-            phase_subtract = 1'b1;
-        end else if (setup_count != 2'd0) begin
-            phase_b = {phase[21:0], 3'b000};
-            phase_subtract = 1'b1;
+    // Register derotate_start next to its loads, since it crosses the spine to every lane
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start <= 1'b0;
+        end else begin
+            start <= derotate_start;
         end
+    end
+
+    // Phase adder, shared by the correction add, the P0 steps and the phase steps.
+    // Its addend is an AND-OR of one-hot flops, so no select decode sits ahead of the add.
+    assign phase_subtract = setup_step[2] | setup_step[1] | setup_step[0];
+
+    always_comb begin
+        phase_addend = ({25{setup_step[3]}} & {1'b0, lane_correction})
+                     | ({25{setup_step[2] | setup_step[1]}} & ~{phase[21:0], 3'b000})
+                     | ({25{setup_step[0]}} & ~{phase[22:0], 2'b00})
+                     | ({25{rotate[2]}} & {read_data[23:0], 1'b0});
     end
 
     cfe_lane_adder #(
         .WIDTH (25)
     ) u_phase_adder (
-        .a        (phase_a),
-        .b        (phase_b ^ {25{phase_subtract}}),
+        .a        (phase),
+        .b        (phase_addend),
         .carry_in (phase_subtract),
         .sum      (phase_sum)
     );
 
-    // Multiply the phase register by -7, -7 and -3 after the latch, so that it
-    // holds -147 W modulo 2^25 and bits 24:1 start at P0. Each sample then adds 2 W.
+    // Load the base, add C, then multiply by -7, -7 and -3, so that the phase
+    // register holds -147 W modulo 2^25 and bits 24:1 start at P0. Each sample then
+    // adds 2 W in its third cycle, because the lookup reads the phase a cycle ahead.
     always_ff @(posedge clk) begin
-        if (derotate_start) begin
+        if (start) begin
+            phase <= {1'b0, lane_mod ? BASE_8PSK : BASE_GMSK};
+        end else if (setup_step[3]) begin
             phase <= {1'b0, phase_sum[23:0]};
-        end else if (setup_count != 2'd0 || rotate[3]) begin
+        end else if (setup_step != 4'd0 || rotate[2]) begin
             phase <= phase_sum;
         end
     end
 
     // The phase steps once for each accepted sample, so the broadcast must deliver
     // the samples in index order, and its first bc_valid may come no earlier than
-    // 4 cycles after derotate_start, when the third P0 step has been written.
-    // Samples must be at least 4 cycles apart.
+    // 7 cycles after derotate_start. Samples must be at least 4 cycles apart.
     assign sample_take = bc_valid & derotating;
 
     // Derotation control
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             derotating <= 1'b0;
-            setup_count <= 2'd0;
+            setup_step <= 4'd0;
             rotate <= '0;
         end else begin
             rotate <= {rotate[5:1], sample_take};
-            if (derotate_start) begin
+            setup_step <= {start, setup_step[3:1]};
+            if (start) begin
                 derotating <= 1'b1;
-                setup_count <= 2'd3;
             end else begin
-                if (setup_count != 2'd0) begin
-                    setup_count <= setup_count - 2'd1;
-                end
                 if (rotate[6] && sram_address == LAST_SAMPLE) begin
                     derotating <= 1'b0;
                 end
@@ -253,26 +258,34 @@ module cfe_lane #(
     end
 
     // Round the phase to 9 bits. Each sample looks up T[i], T[128 - i], T[i]
-    // and T[128 - i], signed for the four products.
+    // and T[128 - i], signed for the four products. The index, its mirror and the
+    // quadrant are registered ahead of the table, so they follow the phase a cycle late.
     assign rounded_phase = phase[24:15] + 10'd1;
     assign quadrant = rounded_phase[9:8];
     assign table_index = rounded_phase[7:1];
-    assign sine_index = (rotate[1] | rotate[3]) ? 8'd128 - {1'b0, table_index} : {1'b0, table_index};
+
+    always_ff @(posedge clk) begin
+        lookup_index <= table_index;
+        lookup_mirror <= 8'd128 - {1'b0, table_index};
+        lookup_quadrant <= quadrant;
+    end
+
+    assign sine_index = (rotate[1] | rotate[3]) ? lookup_mirror : {1'b0, lookup_index};
+
+    always_comb begin
+        if (rotate[1]) begin
+            sine_negate = lookup_quadrant[1];
+        end else if (rotate[2]) begin
+            sine_negate = ~lookup_quadrant[1];
+        end else begin
+            sine_negate = lookup_quadrant[1] ^ lookup_quadrant[0];
+        end
+    end
 
     cfe_lane_sine u_sine (
         .index (sine_index),
         .value (sine_value)
     );
-
-    always_comb begin
-        if (rotate[1]) begin
-            table_negate = quadrant[1];
-        end else if (rotate[2]) begin
-            table_negate = ~quadrant[1];
-        end else begin
-            table_negate = quadrant[1] ^ quadrant[0];
-        end
-    end
 
     // Products in order: X = I k + Q s, then Y = Q k + I (-s). In the fit the
     // table register takes a copy of the coming operand, so it squares.
@@ -283,7 +296,7 @@ module cfe_lane #(
 
     always_ff @(posedge clk) begin
         if (derotating) begin
-            table_value <= table_negate ? -$signed({1'b0, sine_value}) : $signed({1'b0, sine_value});
+            table_value <= sine_negate ? -$signed({1'b0, sine_value}) : $signed({1'b0, sine_value});
         end else if (tag_data.op == OP_COPY) begin
             table_value <= copy_i;
         end else if (tag_data.op == OP_ROUND) begin
@@ -317,7 +330,7 @@ module cfe_lane #(
     // from the tag before the data stage, to keep their fanout off the adders.
     always_ff @(posedge clk) begin
         if (derotating) begin
-            operand_q <= quadrant[0] ^ (sample_take | rotate[3]);
+            operand_q <= lookup_quadrant[0] ^ (sample_take | rotate[3]);
         end else begin
             operand_q <= (tag_macro.op == OP_SQUARE || tag_macro.op == OP_RESIDUAL_Q);
         end
@@ -656,13 +669,15 @@ module cfe_lane #(
     assign hub_read = read & ~derotating & (fit_phase == FIT_IDLE);
 
     always_ff @(posedge clk) begin
-        if (derotate_start) begin
+        if (start) begin
             sram_address <= FREQUENCY_WORD;
-            sram_write_data <= {8'd0, phase_sum[23:0]};
         end else if (derotating) begin
-            if (setup_count == 2'd1) begin
+            if (setup_step[2]) begin
+                sram_write_data <= {8'd0, phase[23:0]};
+            end
+            if (setup_step[0]) begin
                 sram_address <= 8'd0;
-            end else if (sram_write && setup_count == 2'd0) begin
+            end else if (sram_write && setup_step == 4'd0) begin
                 sram_address <= sram_address + 8'd1;
             end
             if (rotate[4]) begin
@@ -686,8 +701,9 @@ module cfe_lane #(
         end
     end
 
-    // The frequency word is written at derotate_start and read once. The macro
-    // holds its last read word, so the lane issues no read until the derotation ends.
+    // The frequency word is written from the phase register after the latch and
+    // read once. The macro holds its last read word, so the lane issues no read
+    // until the derotation ends.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sram_read <= 1'b0;
@@ -696,8 +712,8 @@ module cfe_lane #(
             hub_stage_macro <= 1'b0;
             read_valid <= 1'b0;
         end else begin
-            sram_read <= (issue & issue_read) | hub_read | (setup_count == 2'd3);
-            sram_write <= derotate_start | rotate[6] | stall;
+            sram_read <= (issue & issue_read) | hub_read | setup_step[1];
+            sram_write <= setup_step[2] | rotate[6] | stall;
             hub_stage_issue <= hub_read;
             hub_stage_macro <= hub_stage_issue;
             read_valid <= hub_stage_macro;

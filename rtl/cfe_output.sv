@@ -36,6 +36,7 @@ module cfe_output (
     // Read issue
     logic [6:0] read_word;
     logic [1:0] pending;
+    logic       pending_full;
     logic       read_issue;
     logic       read_last;
 
@@ -55,9 +56,12 @@ module cfe_output (
     logic [WORD_WIDTH-1:0] word_head;
     logic                  word_write_pointer;
     logic                  word_read_pointer;
+    logic                  word_head_pointer;
     logic [1:0]            word_count;
+    logic                  word_ready;
     logic                  word_push;
     logic                  word_pop;
+    logic                  word_popped;
 
     // Port and slot status
     logic       sb_load;
@@ -99,9 +103,10 @@ module cfe_output (
     end
 
     // Issue reads while the buffer has room for every word in flight
-    assign read_last  = read_word == job_words - 7'd1;
-    assign read_issue = (job_count != 2'd0) && (pending != 2'd2) && !out_write;
-    assign job_pop    = read_issue && read_last;
+    assign read_last    = read_word == job_words - 7'd1;
+    assign pending_full = word_popped ? (pending == 2'd3) : (pending == 2'd2);
+    assign read_issue   = (job_count != 2'd0) && !pending_full && !out_write;
+    assign job_pop      = read_issue && read_last;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -114,9 +119,9 @@ module cfe_output (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= 2'd0;
-        end else if (read_issue && !word_pop) begin
+        end else if (read_issue && !word_popped) begin
             pending <= pending + 2'd1;
-        end else if (word_pop && !read_issue) begin
+        end else if (word_popped && !read_issue) begin
             pending <= pending - 2'd1;
         end
     end
@@ -169,25 +174,31 @@ module cfe_output (
         flight_flags[2] <= flight_flags[1];
     end
 
-    // Buffer the words ahead of the port, with pointers so that sb_ready drives few loads
-    assign word_push = flight_valid[2];
-    assign word_head = word_entry[word_read_pointer];
+    // Buffer the words ahead of the port. A pop reaches the count, the pointer and
+    // pending a cycle late through word_popped, so sb_ready drives only the port
+    // flops' load enables. Each use corrects the lagging state by word_popped.
+    assign word_push         = flight_valid[2];
+    assign word_head_pointer = word_read_pointer ^ word_popped;
+    assign word_head         = word_entry[word_head_pointer];
+    assign word_ready        = word_popped ? word_count[1] : (word_count != 2'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_count         <= 2'd0;
             word_write_pointer <= 1'b0;
             word_read_pointer  <= 1'b0;
+            word_popped        <= 1'b0;
         end else begin
-            if (word_push && !word_pop) begin
+            word_popped <= word_pop;
+            if (word_push && !word_popped) begin
                 word_count <= word_count + 2'd1;
-            end else if (word_pop && !word_push) begin
+            end else if (word_popped && !word_push) begin
                 word_count <= word_count - 2'd1;
             end
             if (word_push) begin
                 word_write_pointer <= !word_write_pointer;
             end
-            if (word_pop) begin
+            if (word_popped) begin
                 word_read_pointer <= !word_read_pointer;
             end
         end
@@ -201,7 +212,7 @@ module cfe_output (
 
     // Load the port flops only when the word on the port is taken or the port is empty
     assign sb_load  = sb_ready || !sb_valid;
-    assign word_pop = sb_load && (word_count != 2'd0);
+    assign word_pop = sb_load && word_ready;
     assign sb_taken = sb_valid && sb_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -213,7 +224,7 @@ module cfe_output (
             sb_slot  <= 1'b0;
         end else begin
             if (sb_load) begin
-                sb_valid <= word_count != 2'd0;
+                sb_valid <= word_ready;
             end
             if (word_pop) begin
                 sb_data  <= word_head[31:0];
