@@ -521,7 +521,7 @@ Sequencer to lanes and winner
      - accumulated correction *C* (0 in the search)
    * - ``derotate_start``
      - sequencer
-     - pulse before a broadcast: latch *W*, compute *P*\ :sub:`0`, write the coming samples
+     - pulse at least 7 cycles before a broadcast's first sample: latch *W*, compute *P*\ :sub:`0`, write the coming samples
    * - ``fit_start``
      - sequencer
      - pulse: run the fit on the copy
