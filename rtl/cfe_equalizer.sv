@@ -181,7 +181,6 @@ module cfe_equalizer (
     logic       forward;
     logic       running;
     logic       stage_p_head;
-    logic [2:0] stage_p_state;
     logic       stage_c;
     logic [2:0] stage_c_state;
     logic       stage_e;
@@ -190,8 +189,6 @@ module cfe_equalizer (
 
     assign forward = (phase == FORWARD);
     assign running = forward && !symbol[8];
-    assign stage_p_head = forward && cycle == 4'd10 && symbol != 9'sd147;
-    assign stage_p_state = stage_p_head ? 3'd0 : 3'(cycle + 4'd1);
     assign stage_c = running && cycle >= 4'd2 && cycle <= 4'd9;
     assign stage_c_state = 3'(cycle - 4'd2);
     assign stage_e = forward && symbol != -9'sd2 && cycle >= 4'd3;
@@ -224,7 +221,6 @@ module cfe_equalizer (
     logic        soft_b0;
     logic        soft_b1;
     logic        soft_mode;
-    logic        soft_tap;
     logic [6:0]  soft_words;
     logic        soft_clear;
     logic [6:0]  soft_total;
@@ -236,12 +232,13 @@ module cfe_equalizer (
     assign lead_data = lead_symbol <= 8'd60 || lead_symbol >= 8'd87;
     assign arriving = command[6];
     assign advance = soft_mode && arriving[2];
-    assign soft_tap = soft_p1;
     assign soft_total = round_mod ? 7'd87 : 7'd29;
 
     // ------------------------------------------------------------------
     // Branch-metric lanes
 
+    logic               operand_head;
+    logic [2:0]         operand_state;
     logic [2:0]         head_symbol;
     logic signed [16:0] head_base_i;
     logic signed [16:0] head_base_q;
@@ -253,24 +250,54 @@ module cfe_equalizer (
     logic signed [15:0] soft_tap_q;
     logic signed [16:0] soft_turned_i;
     logic signed [16:0] soft_turned_q;
+    logic               soft_operand;
+    logic               silent;
     logic signed [13:0] ahead_i;
     logic signed [13:0] ahead_q;
     wire [7:0][19:0]    branch;
 
-    // Broadcast tap 0 times x(own symbol) for the trellis
-    assign head_symbol = own_symbol(round_mod, stage_p_state);
+    // Decode stage P of the next cycle, so that the operands are registered ahead of it
+    always_comb begin
+        operand_head = forward && cycle == 4'd9 && symbol != 9'sd147;
+        if (!forward || cycle == 4'd10) begin
+            operand_state = 3'd1;
+        end else if (cycle == 4'd9) begin
+            operand_state = operand_head ? 3'd0 : 3'd3;
+        end else begin
+            operand_state = 3'(cycle + 4'd2);
+        end
+    end
+
+    assign head_symbol = own_symbol(round_mod, operand_state);
     assign head_base_i = head_symbol[0] ? 17'(signed'(turned_i[16:0])) : 17'(signed'(tap_i[15:0]));
     assign head_base_q = head_symbol[0] ? 17'(signed'(turned_q[16:0])) : 17'(signed'(tap_q[15:0]));
-    assign head_term_i = head_symbol[1] ? head_base_q : head_base_i;
-    assign head_term_q = head_symbol[1] ? head_base_i : head_base_q;
-    assign head_negate_i = ~(head_symbol[2] ^ head_symbol[1]);
-    assign head_negate_q = ~head_symbol[2];
 
-    // Soft values use tap 0 or tap 1 times x(lane)
-    assign soft_tap_i = soft_tap ? tap_i[31:16] : tap_i[15:0];
-    assign soft_tap_q = soft_tap ? tap_q[31:16] : tap_q[15:0];
-    assign soft_turned_i = soft_tap ? turned_i[33:17] : turned_i[16:0];
-    assign soft_turned_q = soft_tap ? turned_q[33:17] : turned_q[16:0];
+    // Register tap 0 times x(own symbol) for the trellis, and tap 0 or tap 1 for the soft values.
+    // The lanes take the soft operands only in the cycles after soft_e0 and soft_e1, because only
+    // those reach a metric in SOFT, so the select comes straight from a flop.
+    always_ff @(posedge clk) begin
+        head_term_i <= head_symbol[1] ? head_base_q : head_base_i;
+        head_term_q <= head_symbol[1] ? head_base_i : head_base_q;
+        head_negate_i <= ~(head_symbol[2] ^ head_symbol[1]);
+        head_negate_q <= ~head_symbol[2];
+        soft_tap_i <= soft_e1 ? tap_i[31:16] : tap_i[15:0];
+        soft_tap_q <= soft_e1 ? tap_q[31:16] : tap_q[15:0];
+        soft_turned_i <= soft_e1 ? turned_i[33:17] : turned_i[16:0];
+        soft_turned_q <= soft_e1 ? turned_q[33:17] : turned_q[16:0];
+        soft_operand <= soft_e0 || soft_e1;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_p_head <= 1'b0;
+        end else begin
+            stage_p_head <= operand_head;
+        end
+    end
+
+    // Zero the branch metrics of a symbol without an observation as they are registered. Both flags
+    // hold from cycle 0 to cycle 8 of a symbol, which covers every square that stage C adds.
+    assign silent = forward && !observed;
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_branch
         localparam logic [2:0] LANE_SYMBOL = 3'(lane);
@@ -284,10 +311,10 @@ module cfe_equalizer (
 
         assign lane_base_i = LANE_SYMBOL[0] ? soft_turned_i : 17'(soft_tap_i);
         assign lane_base_q = LANE_SYMBOL[0] ? soft_turned_q : 17'(soft_tap_q);
-        assign term_i = soft_mode ? (LANE_SYMBOL[1] ? lane_base_q : lane_base_i) : head_term_i;
-        assign term_q = soft_mode ? (LANE_SYMBOL[1] ? lane_base_i : lane_base_q) : head_term_q;
-        assign negate_i = soft_mode ? ~(LANE_SYMBOL[2] ^ LANE_SYMBOL[1]) : head_negate_i;
-        assign negate_q = soft_mode ? ~LANE_SYMBOL[2] : head_negate_q;
+        assign term_i = soft_operand ? (LANE_SYMBOL[1] ? lane_base_q : lane_base_i) : head_term_i;
+        assign term_q = soft_operand ? (LANE_SYMBOL[1] ? lane_base_i : lane_base_q) : head_term_q;
+        assign negate_i = soft_operand ? ~(LANE_SYMBOL[2] ^ LANE_SYMBOL[1]) : head_negate_i;
+        assign negate_q = soft_operand ? ~LANE_SYMBOL[2] : head_negate_q;
 
         cfe_equalizer_branch #(
             .LATE_CLIP (LAST)
@@ -302,6 +329,7 @@ module cfe_equalizer (
             .bypass   (LAST && stage_p_head),
             .bypass_i (ahead_i),
             .bypass_q (ahead_q),
+            .clear    (silent),
             .metric   (branch[lane])
         );
     end
@@ -316,11 +344,7 @@ module cfe_equalizer (
 
     always_comb begin
         for (int p = 0; p < 8; p++) begin
-            logic [23:0] start;
-            logic [23:0] addend;
-            start = soft_b0 ? 24'd0 : metric[p];
-            addend = (forward && !observed) ? 24'd0 : 24'(branch[p]);
-            candidate[p] = start + addend;
+            candidate[p] = metric[p] + 24'(branch[p]);
         end
     end
 
@@ -388,7 +412,10 @@ module cfe_equalizer (
 
     logic [2:0]         cancel_symbol [4];
     logic [2:0]         cancel_tap_symbol;
-    logic               cancel_head;
+    logic signed [15:0] cancel_tap_i;
+    logic signed [15:0] cancel_tap_q;
+    logic signed [16:0] cancel_turned_i;
+    logic signed [16:0] cancel_turned_q;
     logic signed [18:0] cancel_i;
     logic signed [18:0] cancel_q;
     logic signed [19:0] error_i;
@@ -396,10 +423,16 @@ module cfe_equalizer (
 
     // Register the symbols of the next cycle's cancellation, so that no decoding precedes the unit
     always_ff @(posedge clk) begin
-        cancel_head <= 1'b0;
+        cancel_tap_i <= tap_i[31:16];
+        cancel_tap_q <= tap_q[31:16];
+        cancel_turned_i <= turned_i[33:17];
+        cancel_turned_q <= turned_q[33:17];
         cancel_tap_symbol <= 3'd0;
         if (soft_mode && arriving[1]) begin
-            cancel_head <= 1'b1;
+            cancel_tap_i <= tap_i[15:0];
+            cancel_tap_q <= tap_q[15:0];
+            cancel_turned_i <= turned_i[16:0];
+            cancel_turned_q <= turned_q[16:0];
             cancel_symbol[0] <= window[17:15];
             cancel_symbol[1] <= window[11:9];
             cancel_symbol[2] <= window[8:6];
@@ -424,24 +457,27 @@ module cfe_equalizer (
     end
 
     cfe_equalizer_cancel u_cancel (
-        .sample_i   (sample_i),
-        .sample_q   (sample_q),
-        .tap_i      (tap_i),
-        .tap_q      (tap_q),
-        .turned_i   (turned_i),
-        .turned_q   (turned_q),
-        .head_tap   (cancel_head),
-        .symbol_0   (cancel_tap_symbol),
-        .symbol_1   (cancel_symbol[0]),
-        .symbol_2   (cancel_symbol[1]),
-        .symbol_3   (cancel_symbol[2]),
-        .symbol_4   (cancel_symbol[3]),
-        .residual_i (cancel_i),
-        .residual_q (cancel_q),
-        .error_i    (error_i),
-        .error_q    (error_q),
-        .next_i     (ahead_i),
-        .next_q     (ahead_q)
+        .sample_i       (sample_i),
+        .sample_q       (sample_q),
+        .tap_i          (tap_i),
+        .tap_q          (tap_q),
+        .turned_i       (turned_i),
+        .turned_q       (turned_q),
+        .first_tap_i    (cancel_tap_i),
+        .first_tap_q    (cancel_tap_q),
+        .first_turned_i (cancel_turned_i),
+        .first_turned_q (cancel_turned_q),
+        .symbol_0       (cancel_tap_symbol),
+        .symbol_1       (cancel_symbol[0]),
+        .symbol_2       (cancel_symbol[1]),
+        .symbol_3       (cancel_symbol[2]),
+        .symbol_4       (cancel_symbol[3]),
+        .residual_i     (cancel_i),
+        .residual_q     (cancel_q),
+        .error_i        (error_i),
+        .error_q        (error_q),
+        .next_i         (ahead_i),
+        .next_q         (ahead_q)
     );
 
     // Hold the copy word of the current symbol or soft value
@@ -485,7 +521,9 @@ module cfe_equalizer (
             end else if (running && cycle == 4'd9 && p <= 5) begin
                 metric[p] <= metric_hold[p];
                 survivor[p] <= survivor_hold[p];
-            end else if (soft_mode && (soft_b0 || soft_b1)) begin
+            end else if (soft_mode && soft_b0) begin
+                metric[p] <= 24'(branch[p]);
+            end else if (soft_mode && soft_b1) begin
                 metric[p] <= candidate[p];
             end
         end

@@ -13,6 +13,7 @@ module cfe_equalizer_branch #(
     input  logic               bypass,
     input  logic signed [13:0] bypass_i,
     input  logic signed [13:0] bypass_q,
+    input  logic               clear,
     output logic [19:0]        metric
 );
 
@@ -80,7 +81,7 @@ module cfe_equalizer_branch #(
                       + rows[9] + rows[10] + rows[11] + rows[12] + rows[13] + rows[14] + rows[15] + rows[16] + rows[17];
 
     always_ff @(posedge clk) begin
-        metric <= square_sum;
+        metric <= clear ? 20'd0 : square_sum;
     end
 
 endmodule

@@ -7,7 +7,10 @@ module cfe_equalizer_cancel (
     input  logic [79:0]        tap_q,
     input  logic [84:0]        turned_i,
     input  logic [84:0]        turned_q,
-    input  logic               head_tap,
+    input  logic signed [15:0] first_tap_i,
+    input  logic signed [15:0] first_tap_q,
+    input  logic signed [16:0] first_turned_i,
+    input  logic signed [16:0] first_turned_q,
     input  logic [2:0]         symbol_0,
     input  logic [2:0]         symbol_1,
     input  logic [2:0]         symbol_2,
@@ -55,12 +58,12 @@ module cfe_equalizer_cancel (
     assign symbols[2] = symbol_3;
     assign symbols[3] = symbol_4;
 
-    // Take tap 0 or tap 1 for term 1, taps 2 to 4 for the others
+    // Take the registered tap for term 1, taps 2 to 4 for the others
     always_comb begin
-        plain_tap_i[0] = head_tap ? tap_i[15:0] : tap_i[31:16];
-        plain_tap_q[0] = head_tap ? tap_q[15:0] : tap_q[31:16];
-        turned_tap_i[0] = head_tap ? turned_i[16:0] : turned_i[33:17];
-        turned_tap_q[0] = head_tap ? turned_q[16:0] : turned_q[33:17];
+        plain_tap_i[0] = first_tap_i;
+        plain_tap_q[0] = first_tap_q;
+        turned_tap_i[0] = first_turned_i;
+        turned_tap_q[0] = first_turned_q;
         for (int j = 1; j < 4; j++) begin
             plain_tap_i[j] = tap_i[16 * (j + 1) +: 16];
             plain_tap_q[j] = tap_q[16 * (j + 1) +: 16];
@@ -100,10 +103,10 @@ module cfe_equalizer_cancel (
     // Sum the terms in carry-save form once; the residual and the full error share it, and the
     // negation carries ride in the free low bit of each carry word
     always_comb begin
-        logic [19:0] sum_i [4];
-        logic [19:0] sum_q [4];
-        logic [19:0] carry_i [4];
-        logic [19:0] carry_q [4];
+        logic [19:0] sum_i [6];
+        logic [19:0] sum_q [6];
+        logic [19:0] carry_i [6];
+        logic [19:0] carry_q [6];
 
         {sum_i[0], carry_i[0]} = compress(20'(sample_i), 20'(part_i[0]), 20'(part_i[1]));
         {sum_q[0], carry_q[0]} = compress(20'(sample_q), 20'(part_q[0]), 20'(part_q[1]));
@@ -113,10 +116,15 @@ module cfe_equalizer_cancel (
         {sum_q[2], carry_q[2]} = compress(sum_q[1], carry_q[1] | 20'(negate_q[1]), 20'(part_q[3]));
         {sum_i[3], carry_i[3]} = compress(sum_i[2], carry_i[2] | 20'(negate_i[2]), 20'(head_i));
         {sum_q[3], carry_q[3]} = compress(sum_q[2], carry_q[2] | 20'(negate_q[2]), 20'(head_q));
-        residual_i = 19'(sum_i[2] + (carry_i[2] | 20'(negate_i[2])) + 20'(negate_i[3]));
-        residual_q = 19'(sum_q[2] + (carry_q[2] | 20'(negate_q[2])) + 20'(negate_q[3]));
-        error_i = sum_i[3] + (carry_i[3] | 20'(negate_i[3])) + 20'(head_negate_i);
-        error_q = sum_q[3] + (carry_q[3] | 20'(negate_q[3])) + 20'(head_negate_q);
+        // Fold the last negation carries in as well, so that each result is a two-input add
+        {sum_i[4], carry_i[4]} = compress(sum_i[2], carry_i[2] | 20'(negate_i[2]), 20'(negate_i[3]));
+        {sum_q[4], carry_q[4]} = compress(sum_q[2], carry_q[2] | 20'(negate_q[2]), 20'(negate_q[3]));
+        {sum_i[5], carry_i[5]} = compress(sum_i[3], carry_i[3] | 20'(negate_i[3]), 20'(head_negate_i));
+        {sum_q[5], carry_q[5]} = compress(sum_q[3], carry_q[3] | 20'(negate_q[3]), 20'(head_negate_q));
+        residual_i = 19'(sum_i[4] + carry_i[4]);
+        residual_q = 19'(sum_q[4] + carry_q[4]);
+        error_i = sum_i[5] + carry_i[5];
+        error_q = sum_q[5] + carry_q[5];
     end
 
     assign next_i = 14'(error_i >>> 6);

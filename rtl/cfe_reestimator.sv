@@ -64,7 +64,6 @@ module cfe_reestimator (
     logic signed [19:0] sample_q;
     logic signed [19:0] late_i;
     logic signed [19:0] late_q;
-    logic               accumulating;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -92,8 +91,6 @@ module cfe_reestimator (
     assign rotate_i = sample_i;
     assign rotate_q = sample_q;
 
-    assign accumulating = (valid[6:2] != 5'd0);
-
     // ------------------------------------------------------------------
     // One accumulator on a ring of five taps
 
@@ -103,6 +100,12 @@ module cfe_reestimator (
     logic [2:0]         convert_tap;
     logic [1:0]         fetch_wait;
     logic               rotate;
+    logic               converting_next;
+    logic               convert_first_next;
+    logic               last_product_next;
+    logic               sum_first;
+    logic               sum_refit;
+    logic               sum_average;
     logic [14:0]        tap_symbols;
     // An error component stays below 2^18 (23,150 plus five taps of at most 46,341 once turned), its
     // unturned value below 2^19 (360,383), so 64 of them and the rounding constant fit 26 bits
@@ -164,18 +167,16 @@ module cfe_reestimator (
 
     // The first half goes to the traceback SRAM, and the refitted taps replace the second half
     always_comb begin
-        next_sum_i = sum_i[0];
-        next_sum_q = sum_q[0];
-        if (converting && convert_first) begin
+        if (sum_first) begin
             next_sum_i = 26'sd32;
             next_sum_q = 26'sd32;
-        end else if (converting) begin
+        end else if (sum_refit) begin
             next_sum_i = 26'(clip16(corrected_i));
             next_sum_q = 26'(clip16(corrected_q));
-        end else if (state == PRODUCT) begin
+        end else if (sum_average) begin
             next_sum_i = 26'(average_i >>> 1);
             next_sum_q = 26'(average_q >>> 1);
-        end else if (accumulating) begin
+        end else begin
             next_sum_i = accumulated_i;
             next_sum_q = accumulated_q;
         end
@@ -258,9 +259,34 @@ module cfe_reestimator (
         end
     end
 
-    // Refit each tap and turn the ring with the last product of the tap, then read the next tap's first half.
-    // The SRAM is left alone while the equalizer finishes, so its read word holds through the products.
-    assign rotate = accumulating || converting || (state == PRODUCT && multiply_step == 4'd0 && product[1:0] == 2'd3);
+    // Decode the ring's step a cycle early, so that its enable and selects leave flops. The ring
+    // turns while accumulating, while converting, and at the last product of each tap.
+    always_comb begin
+        converting_next = converting && convert_tap != 3'd4;
+        convert_first_next = convert_first;
+        if (valid[6] && boundary[6]) begin
+            converting_next = 1'b1;
+            convert_first_next = !count[7];
+        end
+        last_product_next = !start && state == PRODUCT && multiply_step == 4'd1 && product != 5'd19 && product[1:0] == 2'd2;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rotate <= 1'b0;
+            sum_first <= 1'b0;
+            sum_refit <= 1'b0;
+            sum_average <= 1'b0;
+        end else begin
+            rotate <= valid[5:1] != 5'd0 || converting_next || last_product_next;
+            sum_first <= converting_next && convert_first_next;
+            sum_refit <= converting_next && !convert_first_next;
+            sum_average <= !converting_next && last_product_next;
+        end
+    end
+
+    // Refit each tap, then read the next tap's first half. The SRAM is left alone while the
+    // equalizer finishes, so its read word holds through the products.
     assign store_read = (state == FETCH && fetch_wait == 2'd0 && store_free) || (state == PRODUCT && multiply_step == 4'd0 && product[1:0] == 2'd3 && product != 5'd19);
     assign store_tap = converting ? convert_tap : (state == FETCH) ? 3'd0 : 3'(product[4:2] + 3'd1);
 
