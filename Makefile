@@ -14,7 +14,7 @@ all: test
 
 # Check the bench, mutants and the lock, as CI does
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/test
 
 # Regenerate the reference model's test cases
 cases:
