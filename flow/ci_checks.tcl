@@ -12,6 +12,11 @@ estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 puts "ci: constraints checked"
 
+# Report the mode's slack at the slow corner with ideal clocks
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # Every supply pin is on a supply net of its kind
 set unconnected 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -11,7 +11,6 @@ from openroad import Design, Tech
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 BUILD = os.environ.get("FLOW_BUILD", "build/flow")
-LANES = int(os.environ.get("LANES", "8"))
 THREADS = int(os.environ.get("THREADS", "4"))
 
 PLATFORM = f"{FLOW_HOME}/platforms/ihp-sg13g2"
@@ -49,6 +48,12 @@ def log(message):
 def fail(message):
     print(f"error: {message}", flush=True)
     sys.exit(1)
+
+
+# Take LANES from make, which reads it from rtl/cfe.sv
+if not os.environ.get("LANES", "").isdigit():
+    fail("LANES is not set; run the stage through make")
+LANES = int(os.environ["LANES"])
 
 
 def open_design(db_path=None, liberty=False):

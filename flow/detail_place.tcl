@@ -4,7 +4,14 @@ set input_db $::env(FLOW_BUILD)/3_3_stitched.odb
 set sdc_file constraints/cfe_flow.sdc
 source flow/load.tcl
 
+proc report_step {label start} {
+    puts "place: $label took [expr {[clock seconds] - $start}] s"
+    report_wns
+    report_tns
+}
+
 # Give each tied pin a tie cell nearby
+set start [clock seconds]
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
@@ -15,12 +22,32 @@ set_max_transition 0.8 [current_design]
 estimate_parasitics -placement
 repair_design
 report_design_area
+report_step "electrical repair" $start
+
+# Repair setup in functional mode, with ideal clocks and no margin, since setup reads better once the tree is built
+# Hold scan_en and test_mode at 0 first, as cfe_func.sdc does: left free, they put 7,000 shift endpoints at the core
+# period behind the ring clock's input budget, which no repair can meet and which took the repair's whole effort.
+# Hold waits for the tree: with ideal clocks the SRAM inputs show the hold that the planned clock lead takes up.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+report_step "functional mode before setup repair" [clock seconds]
+set start [clock seconds]
+repair_timing -setup -setup_margin 0 -max_utilization 68 -max_passes 10 -repair_tns 100
+report_design_area
+report_step "setup repair" $start
+
+# Count the rebuffer cells, which repair can string into long chains on side paths
+set rebuffers [llength [get_cells -quiet rebuffer*]]
+puts "place: $rebuffers rebuffer cells"
 
 # Legalize, with the SRAMs and their halos fixed
+set start [clock seconds]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 report_design_area
+estimate_parasitics -placement
+report_step "legalization" $start
 
 # Connect the supply pins of repair buffers and tie cells
 global_connect

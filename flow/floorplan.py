@@ -109,9 +109,11 @@ if sorted(copies) != list(range(LANES)) or len(captures) != 2 or len(traceback) 
          f"{len(traceback)} traceback, {len(output)} output")
 captures.sort(key=lambda inst: plain_name(inst.getName()))
 
-# Rows A and B share the copies, and a ninth copy stands turned at the east end of the lane band
-row_a_count = (min(LANES, 8) + 1) // 2
-row_b_count = min(LANES, 8) - row_a_count
+# Split the copies between rows A and B, the odd one to row A
+row_a_count = (LANES + 1) // 2
+row_b_count = LANES - row_a_count
+if row_b_count > 4:
+    fail(f"LANES = {LANES} puts {row_b_count} copies in row B, which has four slots")
 
 # Split the free height between the hub band and the lane band by their cell areas
 gap_bc = HALO_SIDES
@@ -146,9 +148,6 @@ for index, x in enumerate(row_b_x):
     slots.append((copies[row_a_count + index], "B", x, row_b_y, "MX"))
 for inst, x in zip([captures[0], captures[1], traceback[0], output[0]], split_slots):
     slots.append((inst, "C", x, row_c_y, "R0"))
-if LANES == 9:
-    slots.append((copies[8], "band", snap(core_width - height, SITE_WIDTH),
-                  snap(row_b_y + height + (lane_band - width) / 2, ROW_HEIGHT), "R270"))
 
 # Place the SRAMs, each with its halo as a hard blockage
 records = []
@@ -159,9 +158,8 @@ for inst, row, x, y, orient in slots:
     box = inst.getBBox()
     pins_north = orient == "MX"
     north = HALO_PINS if pins_north else HALO_SIDES
-    south = HALO_SIDES if pins_north or orient == "R270" else HALO_PINS
-    west = HALO_PINS if orient == "R270" else HALO_SIDES
-    halo = (west, south, HALO_SIDES, north)
+    south = HALO_SIDES if pins_north else HALO_PINS
+    halo = (HALO_SIDES, south, HALO_SIDES, north)
     keepout = odb.Rect(max(core.xMin(), box.xMin() - to_dbu(halo[0])), max(core.yMin(), box.yMin() - to_dbu(halo[1])),
                        min(core.xMax(), box.xMax() + to_dbu(halo[2])), min(core.yMax(), box.yMax() + to_dbu(halo[3])))
     odb.dbBlockage_create(block, keepout.xMin(), keepout.yMin(), keepout.xMax(), keepout.yMax())

@@ -12,12 +12,18 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: rails and TopMetal1 north to south as the block's pins
-# Metal5 straps over the rows stop pdngen with PDN-0179 (rails beside each strap keep no via stack), so Metal5 is used over the SRAMs only
+# Core grid: rails, Metal5 east to west, TopMetal1 north to south as the block's pins
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+
+# Centre each Metal5 strap between two rails and keep both nets on that phase (pitch 18 rows, nets 9 rows apart).
+# A strap over a rail leaves the rail no via stack to TopMetal1, and pdngen then stops with PDN-0179.
+add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 68.04 -spacing 31.82 -offset 20.79
+
+# Keep both nets' TopMetal1 straps within every 60 um gap beside an SRAM, since channel repair cannot cross Metal5
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid: Metal5 straps across the Metal4 supply pins, close enough to reach both halves of VDD! and VDDARRAY!
 define_pdn_grid -macro -name sram -cells RM_IHPSG13_1P_256x32_c2_bm_bist -orient {R0 MX R180 MY} -voltage_domains CORE -grid_over_boundary

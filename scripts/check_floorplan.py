@@ -10,7 +10,10 @@ from openroad import Design, Tech
 
 UTILIZATION = float(os.environ.get("UTILIZATION", "53")) / 100
 ASPECT = float(os.environ.get("ASPECT", "1.8"))
-LANES = int(os.environ.get("LANES", "8"))
+if not os.environ.get("LANES", "").isdigit():
+    print("FAIL LANES is not set; run the check through make, which reads it from rtl/cfe.sv")
+    sys.exit(1)
+LANES = int(os.environ["LANES"])
 
 # The outline is rounded to whole rows (3.78 um) and sites (0.48 um), about 0.3% of a side at this size
 UTILIZATION_TOLERANCE = 0.005
@@ -71,7 +74,8 @@ def plain(name):
 
 
 # Outline
-print(f"checking {database} against {settings_file} and {order_file}")
+print(f"checking {database} against {settings_file} and {order_file} at LANES = {LANES}")
+check("LANES", settings.get("lanes") == LANES, f"floorplan made for LANES = {settings.get('lanes')}, checked for {LANES}")
 core_area = um(core.dx()) * um(core.dy())
 synthesized = (settings["cell_area_um2"] + settings["sram_area_um2"]) / core_area
 check("utilization", abs(synthesized - UTILIZATION) <= UTILIZATION_TOLERANCE,
@@ -119,20 +123,30 @@ def role(inst):
 
 
 roles = {inst.getName(): role(inst) for inst in macros}
-row_a_count = (min(LANES, 8) + 1) // 2
+copies = sorted(roles[inst.getName()][1] for inst in macros if roles[inst.getName()][0] == "copy")
+check("copies", copies == list(range(LANES)), f"copy SRAMs {copies}, expected 0 to {LANES - 1}")
+
+# Rows A and B hold half of the copies each, the odd one in row A, and row B has four slots
+row_a_count = (LANES + 1) // 2
+row_b_count = LANES - row_a_count
+if row_b_count > 4:
+    check("row B slots", False, f"LANES = {LANES} needs {row_b_count} slots in row B, which has four; the rows cannot be checked")
 row_a = [inst for inst in macros if roles[inst.getName()][0] == "copy" and roles[inst.getName()][1] < row_a_count]
-row_b = [inst for inst in macros if roles[inst.getName()][0] == "copy" and row_a_count <= roles[inst.getName()][1] < 8]
+row_b = [inst for inst in macros if roles[inst.getName()][0] == "copy" and roles[inst.getName()][1] >= row_a_count]
 row_c = [inst for inst in macros if roles[inst.getName()][0] in ("capture", "traceback", "output")]
 north = max(inst.getBBox().yMax() for inst in macros) if macros else 0
+row_a_y = {inst.getBBox().yMin() for inst in row_a}
 bad_a = [plain(inst.getName()) for inst in row_a if inst.getOrient() != "R0" or core.yMax() - inst.getBBox().yMax() > 4 * dbu]
+if len(row_a_y) > 1:
+    bad_a.append("not in one row")
 check("row A", len(row_a) == row_a_count and not bad_a,
       f"copies 0 to {row_a_count - 1} in R0 against the north edge; wrong: {bad_a}")
 row_b_y = {inst.getBBox().yMin() for inst in row_b}
 row_c_y = {inst.getBBox().yMin() for inst in row_c}
 bad_b = [plain(inst.getName()) for inst in row_b if inst.getOrient() != "MX"]
 bad_c = [plain(inst.getName()) for inst in row_c if inst.getOrient() != "R0"]
-check("row B", len(row_b_y) == 1 and not bad_b and len(row_b) == min(LANES, 8) - row_a_count,
-      f"copies {row_a_count} to {min(LANES, 8) - 1} in MX in one row; wrong: {bad_b}")
+check("row B", len(row_b_y) == 1 and not bad_b and len(row_b) == row_b_count,
+      f"copies {row_a_count} to {LANES - 1} in MX in one row; wrong: {bad_b}")
 check("row C", len(row_c_y) == 1 and not bad_c and len(row_c) == 4, f"capture, traceback and output in R0 in one row; wrong: {bad_c}")
 if len(row_b_y) == 1 and len(row_c_y) == 1:
     gap = um(min(row_b_y) - row_c[0].getBBox().yMax())
@@ -367,6 +381,25 @@ check("TopMetal2", top_metal2 == 0, f"{top_metal2} supply shapes on TopMetal2")
 supply_pins = [bterm for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")]
 supply_layers = {shape.getTechLayer().getName() for bterm in supply_pins for pin in bterm.getBPins() for shape in pin.getBoxes()}
 check("supply pins", bool(supply_pins) and supply_layers == {"TopMetal1"}, f"block supply pins on {sorted(supply_layers)}")
+
+
+# Power grid: Metal5 straps east to west over the rows and TopMetal1 straps north to south, for both nets
+sram_boxes = [inst.getBBox() for inst in macros]
+
+
+def over_sram(shape):
+    return any(shape.xMin() < box.xMax() and box.xMin() < shape.xMax() and shape.yMin() < box.yMax() and box.yMin() < shape.yMax()
+               for box in sram_boxes)
+
+
+for net_name in ("VDD", "VSS"):
+    net = block.findNet(net_name)
+    shapes = [shape for wire in (net.getSWires() if net is not None else []) for shape in wire.getWires() if not shape.isVia()]
+    metal5 = {shape.yMin() for shape in shapes if shape.getTechLayer().getName() == "Metal5" and shape.getDX() > shape.getDY()
+              and shape.getDX() > 200 * dbu and not over_sram(shape)}
+    top_metal1 = {shape.xMin() for shape in shapes if shape.getTechLayer().getName() == "TopMetal1" and shape.getDY() > shape.getDX()}
+    check(f"{net_name} grid", len(metal5) > 0 and len(top_metal1) > 0,
+          f"{len(metal5)} Metal5 straps east to west beside the SRAMs, {len(top_metal1)} TopMetal1 straps north to south")
 
 print(f"{len(failures)} checks failed" + (f": {', '.join(failures)}" if failures else ""))
 sys.exit(1 if failures else 0)
