@@ -751,7 +751,7 @@ synthesized area and the SRAM slots from ``LANES``.
      - Contents
      - Orientation
    * - A, against the north edge
-     - copies 0 to ``LANES``/2 - 1 (0 to 2 at ``LANES`` = 6)
+     - the first half of the copies, the odd one included (0 to 2 at ``LANES`` = 6)
      - R0, pins south
    * - Lane band
      - lane logic, winner compare, bank mux
