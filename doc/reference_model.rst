@@ -29,7 +29,7 @@ From Python you call one function per burst::
 
     soft_words, report, trace = process_burst(samples, mod, tsc, burst_id,
                                               force_rounds, threshold,
-                                              lanes=8, a1=False)
+                                              lanes=LANES, a1=False)
 
 ``samples`` holds the 156 captured (I, Q) pairs as 12-bit signed integers.
 ``force_rounds`` is the ``FORCE_ROUNDS`` bit, ``threshold`` the 16-bit
@@ -170,7 +170,11 @@ All figures below come from one run of::
     python3 model/evaluate.py
 
 with its defaults (seed 2024, 30 bursts a point), on ``model/cfe_model.py``
-of commit 9d5a749. The run prints every table, writes
+of commit 9d5a749, when the model's default was ``LANES`` = 8. The design
+has since been set to ``LANES`` = 6, which leaves the figures for offsets
+from -1200 to +375 Hz as they are, and makes bursts above +375 Hz start the
+rounds further from the truth; the evaluation has not been run again at 6.
+The run prints every table, writes
 ``build/model/evaluation.json``, and took 22 s, 34 ms a burst for the 480
 bursts that it runs through the search and the rounds. Unless stated
 otherwise the bursts use ``CONTROL`` = 0, ``THRESHOLD`` = 0x800 (the reset value), an RMS level of 450
