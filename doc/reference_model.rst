@@ -171,9 +171,9 @@ All figures below come from one run of::
 
 with its defaults (seed 2024, 30 bursts a point), on ``model/cfe_model.py``
 of commit 9d5a749, when the model's default was ``LANES`` = 8. The design
-has since been set to ``LANES`` = 6, which leaves the figures for offsets
-from -1200 to +375 Hz as they are, and makes bursts above +375 Hz start the
-rounds further from the truth; the evaluation has not been run again at 6.
+has since been set to ``LANES`` = 6. Lanes 6 and 7 (+500 and +750 Hz) no
+longer exist, so bursts above about +375 Hz start the rounds further from
+the truth. The evaluation has not been run again at 6.
 The run prints every table, writes
 ``build/model/evaluation.json``, and took 22 s, 34 ms a burst for the 480
 bursts that it runs through the search and the rounds. Unless stated
