@@ -39,7 +39,8 @@
       "+test=reset_core +seed=7",
       "+test=reset_ring +seed=11",
       "+test=reset_sweep +seed=13",
-      "+test=review"
+      "+test=review",
+      "+test=reset_search +seed=17"
     ]
   },
   "spec": "doc/specification.rst",

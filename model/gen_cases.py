@@ -298,6 +298,82 @@ def reset_traffic():
     return case
 
 
+def lane_residual_wrapped(fit, y_i, y_q, tsc):
+    """Lane residual as specified and with the positive clamp of the Q error left out, wrapping in 12 bits."""
+    fitted = 0
+    for challenger in (-1, 1):
+        if fit["captured"][challenger] > fit["captured"][fitted]:
+            fitted = challenger
+    bits = cfe_model.code_bits(tsc)
+    total = 0
+    wrapped = 0
+    clipped = 0
+    for u in range(cfe_model.ENERGY_START, cfe_model.ENERGY_START + 16):
+        model_i = 0
+        model_q = 0
+        for j in range(5):
+            value = 1 - 2 * bits[u - fitted - j - cfe_model.TRAINING_START]
+            model_i += value * fit["taps"][fitted + j][0]
+            model_q += value * fit["taps"][fitted + j][1]
+        error_i = int(cfe_model.saturate((int(y_i[u]) - model_i + 2) >> 2, 12))
+        error_q = (int(y_q[u]) - model_q + 2) >> 2
+        clamped_q = int(cfe_model.saturate(error_q, 12))
+        wrapped_q = clamped_q
+        if error_q > 2047:
+            clipped += 1
+            wrapped_q = ((error_q + 2048) % 4096) - 2048
+        total += error_i * error_i + clamped_q * clamped_q
+        wrapped += error_i * error_i + wrapped_q * wrapped_q
+    return total, wrapped, clipped
+
+
+def lane_clip():
+    case = Case("lane_clip", control=0)
+    rng = case_rng(case.name)
+    for mod in (0, 1):
+        draws = 0
+        while True:
+            offset = float(rng.uniform(-1000, -700))
+            snr = float(rng.uniform(3, 12))
+            samples, mod, tsc, note = random_burst(rng, mod=mod, offset=offset, snr=snr, timing=0, rms=5000.0)
+            fits, copies, _, words, winner = cfe_model.search(samples[:, 0], samples[:, 1], mod, tsc)
+            draws += 1
+            if draws > 2000:
+                raise RuntimeError(f"lane_clip: no {'8PSK' if mod else 'GMSK'} burst after {draws} draws")
+
+            # stop if the recomputed residual is not the model's, because the search below relies on it
+            residual, wrapped, clipped = lane_residual_wrapped(fits[0], copies[0][0], copies[0][1], tsc)
+            if residual != fits[0]["residual"]:
+                raise RuntimeError(f"lane_clip: lane 0 residual {residual} differs from the model's {fits[0]['residual']}")
+
+            # keep a burst whose winner depends on lane 0's positive Q clamp
+            if clipped == 0:
+                continue
+            residuals = [fit["residual"] for fit in fits]
+            residuals[0] = wrapped
+            wrapped_winner = cfe_model.pick_winner(cfe_model.compare_words(residuals, fits[4]["training_energy"]))
+            if wrapped_winner != winner:
+                break
+        case.add(samples, mod, tsc, 5 + mod, note=f"{note}, lane 0 Q error above +8190 at {clipped} samples, "
+                 f"lane {wrapped_winner} would win without the clamp")
+    return case
+
+
+def lane0_margin():
+    case = Case("lane0_margin", control=0)
+    rng = case_rng(case.name)
+    for draws in range(2000):
+        samples, mod, tsc, note = random_burst(rng, offset=float(rng.uniform(-900, -850)), snr=30.0, timing=0,
+                                               channel=burst.fixed_channel([1.0, 0.2, 0.0, 0.0, 0.0], rng))
+        words, winner = cfe_model.search(samples[:, 0], samples[:, 1], mod, tsc)[3:]
+        if winner == 0 and sorted(words)[1] < 64:
+            break
+    else:
+        raise RuntimeError("lane0_margin: no burst that lane 0 wins by a small margin")
+    case.add(samples, mod, tsc, 7, note=f"{note}, lane 0 wins with the next word {sorted(words)[1]}")
+    return case
+
+
 def a1_margin(root):
     directory = os.path.join(root, "a1_margin")
     os.makedirs(directory, exist_ok=True)
@@ -336,6 +412,8 @@ Samples without smp_first before or after a burst must be discarded.
 threshold_equal, threshold_below and threshold_above hold one burst whose round-1 update
 is equal to, one below and one above THRESHOLD. guard_silent and guard_loud hold the
 same bursts and must give equal outputs apart from the id field.
+lane_clip holds full-scale bursts whose winner depends on the clamp of lane 0's Q residual
+error, and lane0_margin one burst that lane 0 wins with the next compare word below 64.
 a1_margin is model-only: winners.txt lists the A0 and A1 winners over an offset sweep.
 
 Cases: {', '.join(names)}
@@ -353,7 +431,8 @@ def main():
 
     cases = [workload(), converge(), psk_125hz()] + guard_pair() + threshold_cases()
     cases += [equal_residuals(), saturated(), psk_channel("psk_flat", burst.FLAT_CHANNEL, 70),
-              psk_channel("psk_two_path", burst.TWO_PATH_CHANNEL, 80), reset_traffic()]
+              psk_channel("psk_two_path", burst.TWO_PATH_CHANNEL, 80), reset_traffic(), lane_clip(),
+              lane0_margin()]
     names = [case.name for case in cases]
     for case in cases:
         if not arguments.only or case.name in arguments.only:
