@@ -35,5 +35,41 @@ logic. Each run took about six minutes on 5 to 6 cores::
      - configuration load, winner word load (control draw, passed)
      - timing-only differences at the ports
 
-The survivors are answered with better tests, never by changing the design.
-The result of that work is added to this record.
+The survivors were answered with better tests, never by changing the design.
+Two model cases join the review run (``lane_clip``, where lane 0's residual
+error passes the 12-bit clamp and the clamp decides the winner, and
+``lane0_margin``), and a new run ``reset_search`` resets the core in every
+phase of a burst. On the RTL of commit ``bcd4f8a`` (the draw moved with the
+lane and equalizer edits) the check passes::
+
+    signoff run signoff/cfe.toml --only mutants -j 4: PASS, 2 of 2 items, 404 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - ``c214ae6``
+     - ``bcd4f8a`` with the new tests
+   * - All modules (bar 26 of 30)
+     - 25
+     - 26, one more proved equivalent, one set aside
+   * - Control logic (bar 14 of 20)
+     - passed
+     - 18, two more proved equivalent
+
+Survivors left, with the reason no port-level test reaches them:
+
+* A bit of a 14-bit value stuck at 0 before ``< -512`` in a branch lane never
+  changes the comparison; an exhaustive check over all 16,384 values found
+  no difference, so the mutant is equivalent, but the prover did not finish.
+* The initial survivor entries other than a state's own symbol are used only
+  at the known tail symbols 0 to 2, where every live path comes from the
+  tail state, so a change there only offsets every metric alike.
+* A lost reset of a lane's ``derotating`` flag has no effect before the next
+  derotation, which sets and ends it.
+* Loading the configuration bundle in every cycle only takes it a few core
+  cycles before the synchronized toggle would; the core applies it only
+  between bursts.
+* A skid-buffer mutant in the capture unit and a saturation bound in the
+  re-estimator (32767 read as 32765) are not analysed yet. The margin over
+  the all-modules bar is therefore zero.

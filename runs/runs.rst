@@ -62,3 +62,30 @@ route have no overflow or DRC count.
      - n/a
      - n/a
      - 993,705 um2 cells, 61.6% placed
+   * - r05b ``make ci-flow``, LANES = 8, timing repair
+     - ``ffb5c1e`` and working changes
+     - detailed placement
+     - -2.75
+     - -605.7
+     - -0.46
+     - n/a
+     - n/a
+     - 1,249,022 um2 cells, 62%
+   * - r05c ``make place``, LANES = 6
+     - working tree of ``5258b93``
+     - detailed placement
+     - -1.16
+     - -160.8
+     - -0.45
+     - n/a
+     - n/a
+     - 1,115,110 um2 cells, 62%
+   * - r07 mutants with the new tests
+     - ``bcd4f8a``
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     - 26 of 30, 18 of 20 caught
