@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/cfe.toml
 
-.PHONY: all test early ci signoff cases four-state model-check clean
+.PHONY: all test early ci signoff cases four-state model-check a1-trial clean
 
 all: test
 
@@ -35,7 +35,7 @@ early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Everything CI runs, in order
-ci: test model-check four-state ci-flow early
+ci: test model-check four-state a1-trial ci-flow early
 
 # Rebuild the level from a clean checkout and sign it off
 signoff: final
@@ -43,3 +43,7 @@ signoff: final
 
 clean:
 	rm -rf build/*
+
+# Map both Respin A1 changes onto their spare groups
+a1-trial:
+	bash scripts/a1_trial_map.sh
