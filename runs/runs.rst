@@ -89,3 +89,12 @@ route have no overflow or DRC count.
      -
      -
      - 26 of 30, 18 of 20 caught
+   * - ``make ci-flow``, LANES = 6, after the equalizer's decode changes
+     - ``a58317e``
+     - detailed placement
+     - -0.57
+     - -20.15
+     - -0.45
+     - n/a
+     - n/a
+     - 62.3% placed
