@@ -246,15 +246,11 @@ module cfe_equalizer (
     logic signed [16:0] head_term_q;
     logic               head_negate_i;
     logic               head_negate_q;
-    logic               soft_operand;
     logic signed [15:0] soft_tap_i;
     logic signed [15:0] soft_tap_q;
     logic signed [16:0] soft_turned_i;
     logic signed [16:0] soft_turned_q;
-    logic signed [16:0] operand_i [4];
-    logic signed [16:0] operand_q [4];
-    logic [3:0]         operand_negate_i;
-    logic [3:0]         operand_negate_q;
+    logic               soft_operand;
     logic               silent;
     logic signed [13:0] ahead_i;
     logic signed [13:0] ahead_q;
@@ -276,31 +272,19 @@ module cfe_equalizer (
     assign head_base_i = head_symbol[0] ? 17'(signed'(turned_i[16:0])) : 17'(signed'(tap_i[15:0]));
     assign head_base_q = head_symbol[0] ? 17'(signed'(turned_q[16:0])) : 17'(signed'(tap_q[15:0]));
 
-    // Register every lane's operand with the soft or trellis choice already made. Lanes
-    // 0 to 3 share their terms with lanes 4 to 7, so a term flop drives two lanes and no select
-    // with a fanout of the whole lane array follows the register. The lanes take the soft operands
-    // only in the cycles after soft_e0 and soft_e1, because only those reach a metric in SOFT.
-    assign head_term_i = head_symbol[1] ? head_base_q : head_base_i;
-    assign head_term_q = head_symbol[1] ? head_base_i : head_base_q;
-    assign head_negate_i = ~(head_symbol[2] ^ head_symbol[1]);
-    assign head_negate_q = ~head_symbol[2];
-    assign soft_operand = soft_e0 || soft_e1;
-    assign soft_tap_i = soft_e1 ? tap_i[31:16] : tap_i[15:0];
-    assign soft_tap_q = soft_e1 ? tap_q[31:16] : tap_q[15:0];
-    assign soft_turned_i = soft_e1 ? turned_i[33:17] : turned_i[16:0];
-    assign soft_turned_q = soft_e1 ? turned_q[33:17] : turned_q[16:0];
-
+    // Register tap 0 times x(own symbol) for the trellis, and tap 0 or tap 1 for the soft values.
+    // The lanes take the soft operands only in the cycles after soft_e0 and soft_e1, because only
+    // those reach a metric in SOFT, so the select comes straight from a flop.
     always_ff @(posedge clk) begin
-        for (int k = 0; k < 4; k++) begin
-            logic signed [16:0] soft_base_i;
-            logic signed [16:0] soft_base_q;
-            soft_base_i = k[0] ? soft_turned_i : 17'(soft_tap_i);
-            soft_base_q = k[0] ? soft_turned_q : 17'(soft_tap_q);
-            operand_i[k] <= soft_operand ? (k[1] ? soft_base_q : soft_base_i) : head_term_i;
-            operand_q[k] <= soft_operand ? (k[1] ? soft_base_i : soft_base_q) : head_term_q;
-            operand_negate_i[k] <= soft_operand ? ~(k[1] ^ k[0]) : head_negate_i;
-            operand_negate_q[k] <= soft_operand ? ~k[1] : head_negate_q;
-        end
+        head_term_i <= head_symbol[1] ? head_base_q : head_base_i;
+        head_term_q <= head_symbol[1] ? head_base_i : head_base_q;
+        head_negate_i <= ~(head_symbol[2] ^ head_symbol[1]);
+        head_negate_q <= ~head_symbol[2];
+        soft_tap_i <= soft_e1 ? tap_i[31:16] : tap_i[15:0];
+        soft_tap_q <= soft_e1 ? tap_q[31:16] : tap_q[15:0];
+        soft_turned_i <= soft_e1 ? turned_i[33:17] : turned_i[16:0];
+        soft_turned_q <= soft_e1 ? turned_q[33:17] : turned_q[16:0];
+        soft_operand <= soft_e0 || soft_e1;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -316,17 +300,32 @@ module cfe_equalizer (
     assign silent = forward && !observed;
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_branch
+        localparam logic [2:0] LANE_SYMBOL = 3'(lane);
         localparam bit         LAST = (lane == 7);
+        logic signed [16:0] lane_base_i;
+        logic signed [16:0] lane_base_q;
+        logic signed [16:0] term_i;
+        logic signed [16:0] term_q;
+        logic               negate_i;
+        logic               negate_q;
+
+        assign lane_base_i = LANE_SYMBOL[0] ? soft_turned_i : 17'(soft_tap_i);
+        assign lane_base_q = LANE_SYMBOL[0] ? soft_turned_q : 17'(soft_tap_q);
+        assign term_i = soft_operand ? (LANE_SYMBOL[1] ? lane_base_q : lane_base_i) : head_term_i;
+        assign term_q = soft_operand ? (LANE_SYMBOL[1] ? lane_base_i : lane_base_q) : head_term_q;
+        assign negate_i = soft_operand ? ~(LANE_SYMBOL[2] ^ LANE_SYMBOL[1]) : head_negate_i;
+        assign negate_q = soft_operand ? ~LANE_SYMBOL[2] : head_negate_q;
+
         cfe_equalizer_branch #(
             .LATE_CLIP (LAST)
         ) u_branch (
             .clk      (clk),
             .base_i   (residual_i[lane]),
             .base_q   (residual_q[lane]),
-            .term_i   (operand_i[lane % 4]),
-            .term_q   (operand_q[lane % 4]),
-            .negate_i (operand_negate_i[lane / 2]),
-            .negate_q (operand_negate_q[lane / 2]),
+            .term_i   (term_i),
+            .term_q   (term_q),
+            .negate_i (negate_i),
+            .negate_q (negate_q),
             .bypass   (LAST && stage_p_head),
             .bypass_i (ahead_i),
             .bypass_q (ahead_q),
@@ -411,11 +410,8 @@ module cfe_equalizer (
     // ------------------------------------------------------------------
     // Cancellation unit
 
-    logic [2:0]         cancel_symbol [5];
-    logic [39:0]        cancel_select_i;
-    logic [39:0]        cancel_select_q;
-    logic [4:0]         cancel_negate_i;
-    logic [4:0]         cancel_negate_q;
+    logic [2:0]         cancel_symbol [4];
+    logic [2:0]         cancel_tap_symbol;
     logic signed [15:0] cancel_tap_i;
     logic signed [15:0] cancel_tap_q;
     logic signed [16:0] cancel_turned_i;
@@ -425,58 +421,38 @@ module cfe_equalizer (
     logic signed [19:0] error_i;
     logic signed [19:0] error_q;
 
-    // Choose the symbols of the next cycle's cancellation; slot 4 is the head term
-    always_comb begin
-        cancel_symbol[4] = 3'd0;
-        if (soft_mode && arriving[1]) begin
-            cancel_symbol[0] = window[17:15];
-            cancel_symbol[1] = window[11:9];
-            cancel_symbol[2] = window[8:6];
-            cancel_symbol[3] = window[5:3];
-        end else if (soft_mode) begin
-            cancel_symbol[4] = window[14:12];
-            cancel_symbol[0] = window[11:9];
-            cancel_symbol[1] = window[8:6];
-            cancel_symbol[2] = window[5:3];
-            cancel_symbol[3] = window[2:0];
-        end else if (prologue) begin
-            cancel_symbol[0] = own_symbol(round_mod, stage_c_state);
-            cancel_symbol[1] = round_mod ? 3'd0 : {stage_c_state[1], 2'b00};
-            cancel_symbol[2] = round_mod ? 3'd0 : {stage_c_state[0], 2'b00};
-            cancel_symbol[3] = 3'd0;
-        end else begin
-            cancel_symbol[0] = own_symbol(round_mod, stage_c_state);
-            cancel_symbol[1] = own_symbol(round_mod, best_state);
-            cancel_symbol[2] = best_survivor[2:0];
-            cancel_symbol[3] = best_survivor[5:3];
-        end
-    end
-
-    // Register the first tap and the rotation of every term decoded to one-hot selects. The
-    // inversion is folded into the select, and the i and q selects are separate flops, so that
-    // each select drives only one component's 17 bits.
+    // Register the symbols of the next cycle's cancellation, so that no decoding precedes the unit
     always_ff @(posedge clk) begin
         cancel_tap_i <= tap_i[31:16];
         cancel_tap_q <= tap_q[31:16];
         cancel_turned_i <= turned_i[33:17];
         cancel_turned_q <= turned_q[33:17];
+        cancel_tap_symbol <= 3'd0;
         if (soft_mode && arriving[1]) begin
             cancel_tap_i <= tap_i[15:0];
             cancel_tap_q <= tap_q[15:0];
             cancel_turned_i <= turned_i[16:0];
             cancel_turned_q <= turned_q[16:0];
-        end
-        for (int j = 0; j < 5; j++) begin
-            logic invert_i;
-            logic invert_q;
-            invert_i = ~(cancel_symbol[j][2] ^ cancel_symbol[j][1]);
-            invert_q = ~cancel_symbol[j][2];
-            for (int k = 0; k < 8; k++) begin
-                cancel_select_i[8 * j + k] <= ({invert_i, cancel_symbol[j][1:0]} == 3'(k));
-                cancel_select_q[8 * j + k] <= ({invert_q, cancel_symbol[j][1:0]} == 3'(k));
-            end
-            cancel_negate_i[j] <= invert_i;
-            cancel_negate_q[j] <= invert_q;
+            cancel_symbol[0] <= window[17:15];
+            cancel_symbol[1] <= window[11:9];
+            cancel_symbol[2] <= window[8:6];
+            cancel_symbol[3] <= window[5:3];
+        end else if (soft_mode) begin
+            cancel_tap_symbol <= window[14:12];
+            cancel_symbol[0] <= window[11:9];
+            cancel_symbol[1] <= window[8:6];
+            cancel_symbol[2] <= window[5:3];
+            cancel_symbol[3] <= window[2:0];
+        end else if (prologue) begin
+            cancel_symbol[0] <= own_symbol(round_mod, stage_c_state);
+            cancel_symbol[1] <= round_mod ? 3'd0 : {stage_c_state[1], 2'b00};
+            cancel_symbol[2] <= round_mod ? 3'd0 : {stage_c_state[0], 2'b00};
+            cancel_symbol[3] <= 3'd0;
+        end else begin
+            cancel_symbol[0] <= own_symbol(round_mod, stage_c_state);
+            cancel_symbol[1] <= own_symbol(round_mod, best_state);
+            cancel_symbol[2] <= best_survivor[2:0];
+            cancel_symbol[3] <= best_survivor[5:3];
         end
     end
 
@@ -491,10 +467,11 @@ module cfe_equalizer (
         .first_tap_q    (cancel_tap_q),
         .first_turned_i (cancel_turned_i),
         .first_turned_q (cancel_turned_q),
-        .select_i       (cancel_select_i),
-        .select_q       (cancel_select_q),
-        .negate_i       (cancel_negate_i),
-        .negate_q       (cancel_negate_q),
+        .symbol_0       (cancel_tap_symbol),
+        .symbol_1       (cancel_symbol[0]),
+        .symbol_2       (cancel_symbol[1]),
+        .symbol_3       (cancel_symbol[2]),
+        .symbol_4       (cancel_symbol[3]),
         .residual_i     (cancel_i),
         .residual_q     (cancel_q),
         .error_i        (error_i),
