@@ -48,4 +48,4 @@ multiplexer to spare. The check was seen to fail on a mapping with two
 gates changed ("not proved equal to the change") and with a limit of 20
 gates ("margin needs 25 gates, over 20"). Not checked here: the routing of
 the change and its timing from lane 4's compare register, whose reserve is
-2.65 ns at placement (commit ``a58317e``).
+3.35 ns at placement (run r05c).

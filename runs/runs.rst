@@ -89,7 +89,7 @@ route have no overflow or DRC count.
      -
      -
      - 26 of 30, 18 of 20 caught
-   * - ``make ci-flow``, LANES = 6, after the equalizer's decode changes
+   * - ``make ci-flow``, LANES = 6, equalizer decode trial (reverted in ``9ff7c52``: its mutant draw caught 24 of 30)
      - ``a58317e``
      - detailed placement
      - -0.57
