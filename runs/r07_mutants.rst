@@ -73,3 +73,16 @@ Survivors left, with the reason no port-level test reaches them:
 * A skid-buffer mutant in the capture unit and a saturation bound in the
   re-estimator (32767 read as 32765) are not analysed yet. The margin over
   the all-modules bar is therefore zero.
+
+Later draw: the equalizer decode trial
+--------------------------------------
+
+The decode change of commit ``a58317e`` (placed WNS -1.16 to -0.57 ns) moved
+the draw. On it the check caught 24 of 30 over all modules (``signoff run
+--only mutants -j 8``, 300 s): the soft-value clear at the traceback's tail
+was no longer proved equivalent, and two new survivors came in, a state
+decode in the sequencer that loads the winner's hypothesis word a second
+time with the same value, and a re-estimator saturation bound (32767 read
+as 32765) that no refitted tap reaches. Neither is reachable from the
+ports, so the change was reverted (commit ``9ff7c52``) to keep CI green, and
+placed timing stays at -1.16 ns until tests reach the new draw.
