@@ -79,7 +79,7 @@ the end of the table.
    * - 13
      - A noise-free burst at -1000 Hz leaves lane 4 a residual of about 1.1% of the window's energy. With a 16-bit residual scaled to that energy, the A1 margin of 1/16 (6.25%) exceeds any difference that the search produces, so lane 4 always wins and the burst is equalized 1 kHz off.
      - high
-     - The compare word is the residual above the lowest lane's, scaled by the training energy so that 0x1000 is 0.049% of it; the margin then moves the first grid decision from 125 Hz to about 210 Hz.
+     - The compare word is the residual above the lowest lane's, scaled by the training energy so that 0x1000 is 0.049% of it; the margin then moves the first grid decision from 125 Hz to between about 210 Hz (estimate) and 250 Hz (the model's sweep).
      - Model sweep ``a1_margin`` (A0 and A1 winners across offsets).
    * - 14
      - GMSK with paths of 0.70 at delay 0 and 0.75 at delay 2: choosing the window by the energy of its first two taps picks delay 1 and pushes the 0.70 path out of the fit, and the burst is lost.

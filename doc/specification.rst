@@ -257,9 +257,12 @@ that is 1 kHz off leaves about 1.1% (a phase slope of 0.0232 rad a symbol
 over the window), so its word saturates.
 
 Respin A1 subtracts 0x1000 from *w*\ :sub:`4`, after the clamp and saturating
-at 0, before the compare. With the residual growing as the square of the offset error, a
-lane 250 Hz away then wins only when the burst is more than about 210 Hz off
-zero, in place of 125 Hz. That is the margin. A0 has no subtraction.
+at 0, before the compare. With the residual growing as the square of the
+offset error, a lane 250 Hz away then wins only when the burst is well past
+the midpoint between the two lanes, in place of 125 Hz. A first estimate
+puts the new boundary near 210 Hz. The reference model's noise-free sweep
+puts it near 250 Hz (Manosque-CFE reference model, winner compare). That is
+the margin. A0 has no subtraction.
 
 Equalizer
 ~~~~~~~~~
