@@ -1,5 +1,5 @@
-Reference model
-===============
+Manosque-CFE reference model
+============================
 
 The reference model computes every soft value and report bit of a burst
 exactly as the block does, from the section *Numerical definition* of the

@@ -261,7 +261,7 @@ at 0, before the compare. With the residual growing as the square of the
 offset error, a lane 250 Hz away then wins only when the burst is well past
 the midpoint between the two lanes, in place of 125 Hz. A first estimate
 puts the new boundary near 210 Hz. The reference model's noise-free sweep
-puts it near 250 Hz (Manosque-CFE reference model, winner compare). That is
+puts it near 250 Hz (*Manosque-CFE reference model*, section *Winner compare and the A1 margin*). That is
 the margin. A0 has no subtraction.
 
 Equalizer
