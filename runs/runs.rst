@@ -98,3 +98,12 @@ route have no overflow or DRC count.
      - n/a
      - n/a
      - 62.3% placed
+   * - ``make place``, LANES = 6, soft-unit and multiplier trial on top of ``a58317e`` (not kept)
+     - working tree of ``a97baf6``'s parent
+     - detailed placement
+     - -1.09
+     - -12.35
+     -
+     - n/a
+     - n/a
+     - 79,003 cells
