@@ -86,16 +86,15 @@ module cfe_equalizer (
     logic signed [19:0] rotate_out_q;
     logic [19:0]        fit_rotate_i;
     logic [19:0]        fit_rotate_q;
-    logic [2:0]   turn_index;
     logic [2:0]   turn_store;
     logic [15:0]  turn_tap_i;
     logic [15:0]  turn_tap_q;
 
-    // Turn each tap by x(1) as an unturn of the tap turned a quarter forward; the re-estimator shares the unit
-    assign turn_index = (turn_step < 3'd5) ? turn_step : 3'd0;
+    // Turn each tap forward by x(1); the re-estimator shares the unit. Steps 5 and 6 feed zero,
+    // since their results are never stored.
     assign turn_store = turn_step - 3'd2;
-    assign rotate_in_i = (phase == TURN) ? -20'(signed'(turn_tap_q)) : signed'(fit_rotate_i);
-    assign rotate_in_q = (phase == TURN) ? 20'(signed'(turn_tap_i)) : signed'(fit_rotate_q);
+    assign rotate_in_i = (phase == TURN) ? 20'(signed'(turn_tap_i)) : signed'(fit_rotate_i);
+    assign rotate_in_q = (phase == TURN) ? 20'(signed'(turn_tap_q)) : signed'(fit_rotate_q);
 
     // Select and write taps by an equality test on constant slices. A variable part-select
     // is avoided because its write-back by Yosys is a negative-base select that Verilator misreads.
@@ -103,19 +102,20 @@ module cfe_equalizer (
         turn_tap_i = '0;
         turn_tap_q = '0;
         for (int j = 0; j < 5; j++) begin
-            turn_tap_i = turn_tap_i | (tap_i[16 * j +: 16] & {16{turn_index == 3'(j)}});
-            turn_tap_q = turn_tap_q | (tap_q[16 * j +: 16] & {16{turn_index == 3'(j)}});
+            turn_tap_i = turn_tap_i | (tap_i[16 * j +: 16] & {16{turn_step == 3'(j)}});
+            turn_tap_q = turn_tap_q | (tap_q[16 * j +: 16] & {16{turn_step == 3'(j)}});
         end
     end
 
     cfe_equalizer_unturn #(
         .WIDTH (20)
     ) u_rotate (
-        .clk   (clk),
-        .in_i  (rotate_in_i),
-        .in_q  (rotate_in_q),
-        .out_i (rotate_out_i),
-        .out_q (rotate_out_q)
+        .clk     (clk),
+        .forward (phase == TURN),
+        .in_i    (rotate_in_i),
+        .in_q    (rotate_in_q),
+        .out_i   (rotate_out_i),
+        .out_q   (rotate_out_q)
     );
 
     always_ff @(posedge clk) begin
@@ -147,6 +147,7 @@ module cfe_equalizer (
 
     logic signed [8:0] symbol;
     logic [3:0]        cycle;
+    logic [10:0]       cycle_hot;
     logic              observed;
     logic              known;
     logic [2:0]        known_symbol;
@@ -184,16 +185,34 @@ module cfe_equalizer (
     logic       stage_c;
     logic [2:0] stage_c_state;
     logic       stage_e;
-    logic [2:0] stage_e_state;
     logic       prologue;
 
     assign forward = (phase == FORWARD);
     assign running = forward && !symbol[8];
-    assign stage_c = running && cycle >= 4'd2 && cycle <= 4'd9;
+    assign stage_c = running && cycle_hot[9:2] != 8'd0;
     assign stage_c_state = 3'(cycle - 4'd2);
-    assign stage_e = forward && symbol != -9'sd2 && cycle >= 4'd3;
-    assign stage_e_state = 3'(cycle - 4'd3);
+    assign stage_e = forward && symbol != -9'sd2 && cycle_hot[10:3] != 8'd0;
     assign prologue = (symbol == -9'sd1);
+
+    // Stage writes of each state, decoded from the one-hot cycle count
+    logic stage_c_write [8];
+    logic stage_e_write [8];
+
+    for (genvar p = 0; p < 8; p++) begin : g_stage_write
+        assign stage_c_write[p] = running && cycle_hot[p + 2];
+        assign stage_e_write[p] = stage_e && cycle_hot[p + 3];
+    end
+
+    // Keep a one-hot copy of the cycle count, so that the stage decodes leave flops
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle_hot <= 11'd1;
+        end else if (phase == TURN || (forward && cycle_hot[10])) begin
+            cycle_hot <= 11'd1;
+        end else if (forward) begin
+            cycle_hot <= {cycle_hot[9:0], 1'b0};
+        end
+    end
 
     // ------------------------------------------------------------------
     // Soft-value command pipeline
@@ -246,25 +265,34 @@ module cfe_equalizer (
     logic signed [16:0] head_term_q;
     logic               head_negate_i;
     logic               head_negate_q;
+    logic               soft_operand;
     logic signed [15:0] soft_tap_i;
     logic signed [15:0] soft_tap_q;
     logic signed [16:0] soft_turned_i;
     logic signed [16:0] soft_turned_q;
-    logic               soft_operand;
     logic               silent;
     logic signed [13:0] ahead_i;
     logic signed [13:0] ahead_q;
     wire [7:0][19:0]    branch;
 
-    // Decode stage P of the next cycle, so that the operands are registered ahead of it
-    always_comb begin
-        operand_head = forward && cycle == 4'd9 && symbol != 9'sd147;
-        if (!forward || cycle == 4'd10) begin
-            operand_state = 3'd1;
-        end else if (cycle == 4'd9) begin
-            operand_state = operand_head ? 3'd0 : 3'd3;
+    // Decode stage P of the next cycle, so that the operands are registered ahead of it. The state
+    // itself is registered a cycle earlier still, from the counters' next values, to keep the
+    // counter compares off the operand path.
+    assign operand_head = forward && cycle_hot[9] && symbol != 9'sd147;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_state <= 3'd1;
+        end else if (phase == TURN) begin
+            operand_state <= (turn_step == 3'd6) ? 3'd2 : 3'd1;
+        end else if (!forward || cycle_hot[9]) begin
+            operand_state <= 3'd1;
+        end else if (cycle_hot[10]) begin
+            operand_state <= (symbol == 9'sd147) ? 3'd1 : 3'd2;
+        end else if (cycle_hot[8]) begin
+            operand_state <= (symbol == 9'sd147) ? 3'd3 : 3'd0;
         end else begin
-            operand_state = 3'(cycle + 4'd2);
+            operand_state <= 3'(cycle + 4'd3);
         end
     end
 
@@ -272,20 +300,18 @@ module cfe_equalizer (
     assign head_base_i = head_symbol[0] ? 17'(signed'(turned_i[16:0])) : 17'(signed'(tap_i[15:0]));
     assign head_base_q = head_symbol[0] ? 17'(signed'(turned_q[16:0])) : 17'(signed'(tap_q[15:0]));
 
-    // Register tap 0 times x(own symbol) for the trellis, and tap 0 or tap 1 for the soft values.
-    // The lanes take the soft operands only in the cycles after soft_e0 and soft_e1, because only
-    // those reach a metric in SOFT, so the select comes straight from a flop.
-    always_ff @(posedge clk) begin
-        head_term_i <= head_symbol[1] ? head_base_q : head_base_i;
-        head_term_q <= head_symbol[1] ? head_base_i : head_base_q;
-        head_negate_i <= ~(head_symbol[2] ^ head_symbol[1]);
-        head_negate_q <= ~head_symbol[2];
-        soft_tap_i <= soft_e1 ? tap_i[31:16] : tap_i[15:0];
-        soft_tap_q <= soft_e1 ? tap_q[31:16] : tap_q[15:0];
-        soft_turned_i <= soft_e1 ? turned_i[33:17] : turned_i[16:0];
-        soft_turned_q <= soft_e1 ? turned_q[33:17] : turned_q[16:0];
-        soft_operand <= soft_e0 || soft_e1;
-    end
+    // Register each lane's operand with the soft or trellis choice made and the negation applied,
+    // so that a term flop drives only its lane's adder. The lanes take the soft operands only in the
+    // cycles after soft_e0 and soft_e1, because only those reach a metric in SOFT.
+    assign head_term_i = head_symbol[1] ? head_base_q : head_base_i;
+    assign head_term_q = head_symbol[1] ? head_base_i : head_base_q;
+    assign head_negate_i = ~(head_symbol[2] ^ head_symbol[1]);
+    assign head_negate_q = ~head_symbol[2];
+    assign soft_operand = soft_e0 || soft_e1;
+    assign soft_tap_i = soft_e1 ? tap_i[31:16] : tap_i[15:0];
+    assign soft_tap_q = soft_e1 ? tap_q[31:16] : tap_q[15:0];
+    assign soft_turned_i = soft_e1 ? turned_i[33:17] : turned_i[16:0];
+    assign soft_turned_q = soft_e1 ? turned_q[33:17] : turned_q[16:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -302,19 +328,31 @@ module cfe_equalizer (
     for (genvar lane = 0; lane < 8; lane++) begin : g_branch
         localparam logic [2:0] LANE_SYMBOL = 3'(lane);
         localparam bit         LAST = (lane == 7);
-        logic signed [16:0] lane_base_i;
-        logic signed [16:0] lane_base_q;
+        localparam bit         SOFT_NEGATE_I = ~(LANE_SYMBOL[2] ^ LANE_SYMBOL[1]);
+        localparam bit         SOFT_NEGATE_Q = ~LANE_SYMBOL[2];
+        logic signed [16:0] soft_base_i;
+        logic signed [16:0] soft_base_q;
         logic signed [16:0] term_i;
         logic signed [16:0] term_q;
         logic               negate_i;
         logic               negate_q;
 
-        assign lane_base_i = LANE_SYMBOL[0] ? soft_turned_i : 17'(soft_tap_i);
-        assign lane_base_q = LANE_SYMBOL[0] ? soft_turned_q : 17'(soft_tap_q);
-        assign term_i = soft_operand ? (LANE_SYMBOL[1] ? lane_base_q : lane_base_i) : head_term_i;
-        assign term_q = soft_operand ? (LANE_SYMBOL[1] ? lane_base_i : lane_base_q) : head_term_q;
-        assign negate_i = soft_operand ? ~(LANE_SYMBOL[2] ^ LANE_SYMBOL[1]) : head_negate_i;
-        assign negate_q = soft_operand ? ~LANE_SYMBOL[2] : head_negate_q;
+        assign soft_base_i = LANE_SYMBOL[0] ? soft_turned_i : 17'(soft_tap_i);
+        assign soft_base_q = LANE_SYMBOL[0] ? soft_turned_q : 17'(soft_tap_q);
+
+        always_ff @(posedge clk) begin
+            if (soft_operand) begin
+                term_i <= (LANE_SYMBOL[1] ? soft_base_q : soft_base_i) ^ {17{SOFT_NEGATE_I}};
+                term_q <= (LANE_SYMBOL[1] ? soft_base_i : soft_base_q) ^ {17{SOFT_NEGATE_Q}};
+                negate_i <= SOFT_NEGATE_I;
+                negate_q <= SOFT_NEGATE_Q;
+            end else begin
+                term_i <= head_term_i ^ {17{head_negate_i}};
+                term_q <= head_term_q ^ {17{head_negate_q}};
+                negate_i <= head_negate_i;
+                negate_q <= head_negate_q;
+            end
+        end
 
         cfe_equalizer_branch #(
             .LATE_CLIP (LAST)
@@ -348,11 +386,27 @@ module cfe_equalizer (
         end
     end
 
-    // Compare every cycle; stage C uses the pairs only in its own cycles
+    // Compare every cycle; stage C uses the pairs only in its own cycles. The difference of two
+    // candidates is formed from the four addends in carry-save form, so the compare does not wait
+    // for the candidate sums.
     always_ff @(posedge clk) begin
         for (int k = 0; k < 4; k++) begin
-            logic right;
-            right = smaller(candidate[2 * k + 1], candidate[2 * k]);
+            logic        right;
+            logic [23:0] first_sum;
+            logic [23:0] first_carry;
+            logic [23:0] second_sum;
+            logic [23:0] second_carry;
+            logic [23:0] difference;
+            first_sum = metric[2 * k + 1] ^ 24'(branch[2 * k + 1]) ^ ~metric[2 * k];
+            first_carry = {(metric[2 * k + 1][22:0] & 23'(branch[2 * k + 1]))
+                         | (metric[2 * k + 1][22:0] & ~metric[2 * k][22:0])
+                         | (23'(branch[2 * k + 1]) & ~metric[2 * k][22:0]), 1'b1};
+            second_sum = first_sum ^ first_carry ^ ~24'(branch[2 * k]);
+            second_carry = {(first_sum[22:0] & first_carry[22:0])
+                          | (first_sum[22:0] & ~23'(branch[2 * k]))
+                          | (first_carry[22:0] & ~23'(branch[2 * k])), 1'b1};
+            difference = second_sum + second_carry;
+            right = difference[23];
             pair_right[k] <= right;
             pair_metric[k] <= right ? candidate[2 * k + 1] : candidate[2 * k];
             pair_survivor[k] <= right ? survivor[2 * k + 1] : survivor[2 * k];
@@ -373,6 +427,7 @@ module cfe_equalizer (
         logic        left_right;
         logic        right_right;
         logic        final_right;
+        logic [3:0]  versus;
         logic [23:0] left_metric;
         logic [23:0] right_metric;
         logic [2:0]  left_state;
@@ -388,7 +443,16 @@ module cfe_equalizer (
         right_state = right_right ? {2'd3, pair_right[3]} : {2'd2, pair_right[2]};
         left_survivor = left_right ? pair_survivor[1] : pair_survivor[0];
         right_survivor = right_right ? pair_survivor[3] : pair_survivor[2];
-        final_right = smaller(right_metric, left_metric);
+
+        // Compare each right pair with each left pair alongside the first level, and pick the
+        // outcome of the two winners. The pick is written as gates, not a select, because
+        // Yosys's opt_share would otherwise merge the compares back behind a mux.
+        versus[0] = smaller(pair_metric[2], pair_metric[0]);
+        versus[1] = smaller(pair_metric[2], pair_metric[1]);
+        versus[2] = smaller(pair_metric[3], pair_metric[0]);
+        versus[3] = smaller(pair_metric[3], pair_metric[1]);
+        final_right = (versus[0] && !right_right && !left_right) || (versus[1] && !right_right && left_right)
+                   || (versus[2] && right_right && !left_right) || (versus[3] && right_right && left_right);
 
         // GMSK predecessors of state q are the pair q mod 4
         pair = stage_c_state[1:0];
@@ -410,8 +474,15 @@ module cfe_equalizer (
     // ------------------------------------------------------------------
     // Cancellation unit
 
-    logic [2:0]         cancel_symbol [4];
-    logic [2:0]         cancel_tap_symbol;
+    logic [2:0]         cancel_symbol [5];
+    logic [39:0]        cancel_select_i;
+    logic [39:0]        cancel_select_q;
+    logic [4:0]         cancel_negate_i;
+    logic [4:0]         cancel_negate_q;
+    logic [39:0]        select_next_i;
+    logic [39:0]        select_next_q;
+    logic [4:0]         negate_next_i;
+    logic [4:0]         negate_next_q;
     logic signed [15:0] cancel_tap_i;
     logic signed [15:0] cancel_tap_q;
     logic signed [16:0] cancel_turned_i;
@@ -421,38 +492,60 @@ module cfe_equalizer (
     logic signed [19:0] error_i;
     logic signed [19:0] error_q;
 
-    // Register the symbols of the next cycle's cancellation, so that no decoding precedes the unit
+    // Choose the symbols of the next cycle's cancellation; slot 4 is the head term
+    always_comb begin
+        cancel_symbol[4] = 3'd0;
+        if (soft_mode && arriving[1]) begin
+            cancel_symbol[0] = window[17:15];
+            cancel_symbol[1] = window[11:9];
+            cancel_symbol[2] = window[8:6];
+            cancel_symbol[3] = window[5:3];
+        end else if (soft_mode) begin
+            cancel_symbol[4] = window[14:12];
+            cancel_symbol[0] = window[11:9];
+            cancel_symbol[1] = window[8:6];
+            cancel_symbol[2] = window[5:3];
+            cancel_symbol[3] = window[2:0];
+        end else if (prologue) begin
+            cancel_symbol[0] = own_symbol(round_mod, stage_c_state);
+            cancel_symbol[1] = round_mod ? 3'd0 : {stage_c_state[1], 2'b00};
+            cancel_symbol[2] = round_mod ? 3'd0 : {stage_c_state[0], 2'b00};
+            cancel_symbol[3] = 3'd0;
+        end else begin
+            cancel_symbol[0] = own_symbol(round_mod, stage_c_state);
+            cancel_symbol[1] = own_symbol(round_mod, best_state);
+            cancel_symbol[2] = best_survivor[2:0];
+            cancel_symbol[3] = best_survivor[5:3];
+        end
+    end
+
+    // Register the first tap and the rotation of every term decoded to one-hot selects. The
+    // inversion is folded into the select, and the i and q selects are separate flops, so that
+    // each select drives only one component's 17 bits.
     always_ff @(posedge clk) begin
         cancel_tap_i <= tap_i[31:16];
         cancel_tap_q <= tap_q[31:16];
         cancel_turned_i <= turned_i[33:17];
         cancel_turned_q <= turned_q[33:17];
-        cancel_tap_symbol <= 3'd0;
         if (soft_mode && arriving[1]) begin
             cancel_tap_i <= tap_i[15:0];
             cancel_tap_q <= tap_q[15:0];
             cancel_turned_i <= turned_i[16:0];
             cancel_turned_q <= turned_q[16:0];
-            cancel_symbol[0] <= window[17:15];
-            cancel_symbol[1] <= window[11:9];
-            cancel_symbol[2] <= window[8:6];
-            cancel_symbol[3] <= window[5:3];
-        end else if (soft_mode) begin
-            cancel_tap_symbol <= window[14:12];
-            cancel_symbol[0] <= window[11:9];
-            cancel_symbol[1] <= window[8:6];
-            cancel_symbol[2] <= window[5:3];
-            cancel_symbol[3] <= window[2:0];
-        end else if (prologue) begin
-            cancel_symbol[0] <= own_symbol(round_mod, stage_c_state);
-            cancel_symbol[1] <= round_mod ? 3'd0 : {stage_c_state[1], 2'b00};
-            cancel_symbol[2] <= round_mod ? 3'd0 : {stage_c_state[0], 2'b00};
-            cancel_symbol[3] <= 3'd0;
-        end else begin
-            cancel_symbol[0] <= own_symbol(round_mod, stage_c_state);
-            cancel_symbol[1] <= own_symbol(round_mod, best_state);
-            cancel_symbol[2] <= best_survivor[2:0];
-            cancel_symbol[3] <= best_survivor[5:3];
+        end
+        cancel_select_i <= select_next_i;
+        cancel_select_q <= select_next_q;
+        cancel_negate_i <= negate_next_i;
+        cancel_negate_q <= negate_next_q;
+    end
+
+    for (genvar j = 0; j < 5; j++) begin : g_cancel_select
+        assign negate_next_i[j] = ~(cancel_symbol[j][2] ^ cancel_symbol[j][1]);
+        assign negate_next_q[j] = ~cancel_symbol[j][2];
+
+        for (genvar k = 0; k < 8; k++) begin : g_code
+            assign select_next_i[8 * j + k] = ({negate_next_i[j], cancel_symbol[j][1:0]} == 3'(k));
+            assign select_next_q[8 * j + k] = ({negate_next_q[j], cancel_symbol[j][1:0]} == 3'(k));
         end
     end
 
@@ -467,11 +560,10 @@ module cfe_equalizer (
         .first_tap_q    (cancel_tap_q),
         .first_turned_i (cancel_turned_i),
         .first_turned_q (cancel_turned_q),
-        .symbol_0       (cancel_tap_symbol),
-        .symbol_1       (cancel_symbol[0]),
-        .symbol_2       (cancel_symbol[1]),
-        .symbol_3       (cancel_symbol[2]),
-        .symbol_4       (cancel_symbol[3]),
+        .select_i       (cancel_select_i),
+        .select_q       (cancel_select_q),
+        .negate_i       (cancel_negate_i),
+        .negate_q       (cancel_negate_q),
         .residual_i     (cancel_i),
         .residual_q     (cancel_q),
         .error_i        (error_i),
@@ -490,15 +582,17 @@ module cfe_equalizer (
 
     // Residuals of states 0 to 2 are held until stage P has read the old ones
     always_ff @(posedge clk) begin
-        if (stage_e && stage_e_state <= 3'd2) begin
-            residual_hold_i[stage_e_state[1:0]] <= cancel_i;
-            residual_hold_q[stage_e_state[1:0]] <= cancel_q;
+        for (int p = 0; p < 3; p++) begin
+            if (stage_e_write[p]) begin
+                residual_hold_i[p] <= cancel_i;
+                residual_hold_q[p] <= cancel_q;
+            end
         end
         for (int p = 0; p < 8; p++) begin
-            if ((soft_mode && (soft_e0 || soft_e1)) || (stage_e && stage_e_state == 3'(p) && p > 2)) begin
+            if ((soft_mode && (soft_e0 || soft_e1)) || (stage_e_write[p] && p > 2)) begin
                 residual_i[p] <= cancel_i;
                 residual_q[p] <= cancel_q;
-            end else if (forward && cycle == 4'd6 && p <= 2) begin
+            end else if (forward && cycle_hot[6] && p <= 2) begin
                 residual_i[p] <= residual_hold_i[p];
                 residual_q[p] <= residual_hold_q[p];
             end
@@ -507,18 +601,20 @@ module cfe_equalizer (
 
     // Metrics and survivors of states 0 to 5 are held until stage B has read the old ones
     always_ff @(posedge clk) begin
-        if (stage_c && stage_c_state <= 3'd5) begin
-            metric_hold[stage_c_state] <= new_metric;
-            survivor_hold[stage_c_state] <= new_survivor;
+        for (int p = 0; p < 6; p++) begin
+            if (stage_c_write[p]) begin
+                metric_hold[p] <= new_metric;
+                survivor_hold[p] <= new_survivor;
+            end
         end
         for (int p = 0; p < 8; p++) begin
             if (phase == TURN) begin
                 metric[p] <= (p == 0) ? 24'd0 : PENALTY;
                 survivor[p] <= round_mod ? 6'd0 : {(p & 1) != 0, 2'b00, (p & 2) != 0, 2'b00};
-            end else if (stage_c && stage_c_state == 3'(p) && p > 5) begin
+            end else if (stage_c_write[p] && p > 5) begin
                 metric[p] <= new_metric;
                 survivor[p] <= new_survivor;
-            end else if (running && cycle == 4'd9 && p <= 5) begin
+            end else if (running && cycle_hot[9] && p <= 5) begin
                 metric[p] <= metric_hold[p];
                 survivor[p] <= survivor_hold[p];
             end else if (soft_mode && soft_b0) begin
@@ -530,11 +626,9 @@ module cfe_equalizer (
     end
 
     always_ff @(posedge clk) begin
-        if (stage_c) begin
-            for (int s = 0; s < 7; s++) begin
-                if (stage_c_state == 3'(s)) begin
-                    decisions[3 * s +: 3] <= best_state;
-                end
+        for (int s = 0; s < 7; s++) begin
+            if (stage_c_write[s]) begin
+                decisions[3 * s +: 3] <= best_state;
             end
         end
     end
@@ -968,14 +1062,15 @@ module cfe_equalizer (
         end
     end
 
-    // Write data of the traceback SRAM
+    // Write data of the traceback SRAM. The re-estimator's store comes first, as it arrives
+    // last; it only writes in SOFT, so the order changes nothing.
     always_ff @(posedge clk) begin
-        if (running && cycle == 4'd9) begin
+        if (store_write) begin
+            sram_write_data <= store_data;
+        end else if (running && cycle_hot[9]) begin
             sram_write_data <= {8'd0, best_state, decisions};
         end else if (phase == TRACE && read_stage_2 && path_digit == 4'd0) begin
             sram_write_data <= {2'd0, path_group, path_symbol};
-        end else if (store_write) begin
-            sram_write_data <= store_data;
         end
     end
 

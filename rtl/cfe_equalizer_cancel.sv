@@ -11,11 +11,10 @@ module cfe_equalizer_cancel (
     input  logic signed [15:0] first_tap_q,
     input  logic signed [16:0] first_turned_i,
     input  logic signed [16:0] first_turned_q,
-    input  logic [2:0]         symbol_0,
-    input  logic [2:0]         symbol_1,
-    input  logic [2:0]         symbol_2,
-    input  logic [2:0]         symbol_3,
-    input  logic [2:0]         symbol_4,
+    input  logic [39:0]        select_i,
+    input  logic [39:0]        select_q,
+    input  logic [4:0]         negate_i,
+    input  logic [4:0]         negate_q,
     output logic signed [18:0] residual_i,
     output logic signed [18:0] residual_q,
     output logic signed [19:0] error_i,
@@ -24,27 +23,12 @@ module cfe_equalizer_cancel (
     output logic signed [13:0] next_q
 );
 
-    logic [2:0]         symbols [4];
-    logic signed [15:0] plain_tap_i [4];
-    logic signed [15:0] plain_tap_q [4];
-    logic signed [16:0] turned_tap_i [4];
-    logic signed [16:0] turned_tap_q [4];
-    logic signed [16:0] base_i [4];
-    logic signed [16:0] base_q [4];
-    logic signed [16:0] chosen_i [4];
-    logic signed [16:0] chosen_q [4];
-    logic signed [16:0] part_i [4];
-    logic signed [16:0] part_q [4];
-    logic [3:0]         negate_i;
-    logic [3:0]         negate_q;
-    logic signed [16:0] head_base_i;
-    logic signed [16:0] head_base_q;
-    logic signed [16:0] head_chosen_i;
-    logic signed [16:0] head_chosen_q;
-    logic               head_negate_i;
-    logic               head_negate_q;
-    logic signed [16:0] head_i;
-    logic signed [16:0] head_q;
+    logic signed [16:0] plain_tap_i [5];
+    logic signed [16:0] plain_tap_q [5];
+    logic signed [16:0] turned_tap_i [5];
+    logic signed [16:0] turned_tap_q [5];
+    logic signed [16:0] part_i [5];
+    logic signed [16:0] part_q [5];
 
     // Full adders across a word: sum and carry, the carry already shifted up
     function automatic logic [39:0] compress(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
@@ -53,78 +37,73 @@ module cfe_equalizer_cancel (
         compress = {a ^ b ^ c, carry, 1'b0};
     endfunction
 
-    assign symbols[0] = symbol_1;
-    assign symbols[1] = symbol_2;
-    assign symbols[2] = symbol_3;
-    assign symbols[3] = symbol_4;
+    // One-hot pick of a component, swapped or not, inverted or not
+    function automatic logic signed [16:0] pick(input logic [7:0] select, input logic [16:0] plain_own,
+                                                input logic [16:0] turned_own, input logic [16:0] plain_other,
+                                                input logic [16:0] turned_other);
+        pick = ({17{select[0]}} & plain_own) | ({17{select[1]}} & turned_own)
+             | ({17{select[2]}} & plain_other) | ({17{select[3]}} & turned_other)
+             | ({17{select[4]}} & ~plain_own) | ({17{select[5]}} & ~turned_own)
+             | ({17{select[6]}} & ~plain_other) | ({17{select[7]}} & ~turned_other);
+    endfunction
 
-    // Take the registered tap for term 1, taps 2 to 4 for the others
-    always_comb begin
-        plain_tap_i[0] = first_tap_i;
-        plain_tap_q[0] = first_tap_q;
-        turned_tap_i[0] = first_turned_i;
-        turned_tap_q[0] = first_turned_q;
-        for (int j = 1; j < 4; j++) begin
-            plain_tap_i[j] = tap_i[16 * (j + 1) +: 16];
-            plain_tap_q[j] = tap_q[16 * (j + 1) +: 16];
-            turned_tap_i[j] = turned_i[17 * (j + 1) +: 17];
-            turned_tap_q[j] = turned_q[17 * (j + 1) +: 17];
-        end
+    // Take the registered tap for term 1, taps 2 to 4 for the others and tap 0 for the head
+    assign plain_tap_i[0] = 17'(first_tap_i);
+    assign plain_tap_q[0] = 17'(first_tap_q);
+    assign turned_tap_i[0] = first_turned_i;
+    assign turned_tap_q[0] = first_turned_q;
+    assign plain_tap_i[4] = 17'(signed'(tap_i[15:0]));
+    assign plain_tap_q[4] = 17'(signed'(tap_q[15:0]));
+    assign turned_tap_i[4] = turned_i[16:0];
+    assign turned_tap_q[4] = turned_q[16:0];
+
+    for (genvar j = 1; j < 4; j++) begin : g_tap
+        assign plain_tap_i[j] = 17'(signed'(tap_i[16 * (j + 1) +: 16]));
+        assign plain_tap_q[j] = 17'(signed'(tap_q[16 * (j + 1) +: 16]));
+        assign turned_tap_i[j] = turned_i[17 * (j + 1) +: 17];
+        assign turned_tap_q[j] = turned_q[17 * (j + 1) +: 17];
     end
 
-    // Pick each term's component and sign from its symbol
-    always_comb begin
-        for (int j = 0; j < 4; j++) begin
-            if (symbols[j][0]) begin
-                base_i[j] = turned_tap_i[j];
-                base_q[j] = turned_tap_q[j];
-            end else begin
-                base_i[j] = 17'(plain_tap_i[j]);
-                base_q[j] = 17'(plain_tap_q[j]);
-            end
-            chosen_i[j] = symbols[j][1] ? base_q[j] : base_i[j];
-            chosen_q[j] = symbols[j][1] ? base_i[j] : base_q[j];
-            negate_i[j] = ~(symbols[j][2] ^ symbols[j][1]);
-            negate_q[j] = ~symbols[j][2];
-            part_i[j] = chosen_i[j] ^ {17{negate_i[j]}};
-            part_q[j] = chosen_q[j] ^ {17{negate_q[j]}};
-        end
+    for (genvar j = 0; j < 5; j++) begin : g_part
+        assign part_i[j] = pick(select_i[8 * j +: 8], plain_tap_i[j], turned_tap_i[j], plain_tap_q[j], turned_tap_q[j]);
+        assign part_q[j] = pick(select_q[8 * j +: 8], plain_tap_q[j], turned_tap_q[j], plain_tap_i[j], turned_tap_i[j]);
     end
 
-    // Full error with tap 0 times x(symbol 0); symbol 0 is the tail for the next symbol's state 0
-    assign head_base_i = symbol_0[0] ? turned_i[16:0] : 17'(signed'(tap_i[15:0]));
-    assign head_base_q = symbol_0[0] ? turned_q[16:0] : 17'(signed'(tap_q[15:0]));
-    assign head_chosen_i = symbol_0[1] ? head_base_q : head_base_i;
-    assign head_chosen_q = symbol_0[1] ? head_base_i : head_base_q;
-    assign head_negate_i = ~(symbol_0[2] ^ symbol_0[1]);
-    assign head_negate_q = ~symbol_0[2];
-    assign head_i = head_chosen_i ^ {17{head_negate_i}};
-    assign head_q = head_chosen_q ^ {17{head_negate_q}};
-    // Sum the terms in carry-save form once; the residual and the full error share it, and the
-    // negation carries ride in the free low bit of each carry word
+    // Sum the terms in three-level carry-save trees, one for the residual and one with the head for
+    // the full error, sharing their first group. The negation carries ride in the free low bit of
+    // each carry word, and the last one in the error's final add as a carry-in.
     always_comb begin
-        logic [19:0] sum_i [6];
-        logic [19:0] sum_q [6];
-        logic [19:0] carry_i [6];
-        logic [19:0] carry_q [6];
+        logic [19:0] sum_i [7];
+        logic [19:0] sum_q [7];
+        logic [19:0] carry_i [7];
+        logic [19:0] carry_q [7];
+        logic [20:0] total_i;
+        logic [20:0] total_q;
 
-        {sum_i[0], carry_i[0]} = compress(20'(sample_i), 20'(part_i[0]), 20'(part_i[1]));
-        {sum_q[0], carry_q[0]} = compress(20'(sample_q), 20'(part_q[0]), 20'(part_q[1]));
-        {sum_i[1], carry_i[1]} = compress(sum_i[0], carry_i[0] | 20'(negate_i[0]), 20'(part_i[2]));
-        {sum_q[1], carry_q[1]} = compress(sum_q[0], carry_q[0] | 20'(negate_q[0]), 20'(part_q[2]));
-        {sum_i[2], carry_i[2]} = compress(sum_i[1], carry_i[1] | 20'(negate_i[1]), 20'(part_i[3]));
-        {sum_q[2], carry_q[2]} = compress(sum_q[1], carry_q[1] | 20'(negate_q[1]), 20'(part_q[3]));
-        {sum_i[3], carry_i[3]} = compress(sum_i[2], carry_i[2] | 20'(negate_i[2]), 20'(head_i));
-        {sum_q[3], carry_q[3]} = compress(sum_q[2], carry_q[2] | 20'(negate_q[2]), 20'(head_q));
-        // Fold the last negation carries in as well, so that each result is a two-input add
-        {sum_i[4], carry_i[4]} = compress(sum_i[2], carry_i[2] | 20'(negate_i[2]), 20'(negate_i[3]));
-        {sum_q[4], carry_q[4]} = compress(sum_q[2], carry_q[2] | 20'(negate_q[2]), 20'(negate_q[3]));
-        {sum_i[5], carry_i[5]} = compress(sum_i[3], carry_i[3] | 20'(negate_i[3]), 20'(head_negate_i));
-        {sum_q[5], carry_q[5]} = compress(sum_q[3], carry_q[3] | 20'(negate_q[3]), 20'(head_negate_q));
-        residual_i = 19'(sum_i[4] + carry_i[4]);
-        residual_q = 19'(sum_q[4] + carry_q[4]);
-        error_i = sum_i[5] + carry_i[5];
-        error_q = sum_q[5] + carry_q[5];
+        {sum_i[0], carry_i[0]} = compress(20'(part_i[0]), 20'(part_i[1]), 20'(part_i[2]));
+        {sum_q[0], carry_q[0]} = compress(20'(part_q[0]), 20'(part_q[1]), 20'(part_q[2]));
+
+        // Close the residual
+        {sum_i[1], carry_i[1]} = compress(20'(part_i[3]), 20'(sample_i), 20'(negate_i[0]));
+        {sum_q[1], carry_q[1]} = compress(20'(part_q[3]), 20'(sample_q), 20'(negate_q[0]));
+        {sum_i[2], carry_i[2]} = compress(sum_i[0], carry_i[0] | 20'(negate_i[1]), sum_i[1]);
+        {sum_q[2], carry_q[2]} = compress(sum_q[0], carry_q[0] | 20'(negate_q[1]), sum_q[1]);
+        {sum_i[3], carry_i[3]} = compress(sum_i[2], carry_i[2] | 20'(negate_i[2]), carry_i[1]);
+        {sum_q[3], carry_q[3]} = compress(sum_q[2], carry_q[2] | 20'(negate_q[2]), carry_q[1]);
+        residual_i = 19'(sum_i[3] + (carry_i[3] | 20'(negate_i[3])));
+        residual_q = 19'(sum_q[3] + (carry_q[3] | 20'(negate_q[3])));
+
+        // Close the full error
+        {sum_i[4], carry_i[4]} = compress(20'(part_i[3]), 20'(sample_i), 20'(part_i[4]));
+        {sum_q[4], carry_q[4]} = compress(20'(part_q[3]), 20'(sample_q), 20'(part_q[4]));
+        {sum_i[5], carry_i[5]} = compress(sum_i[0], carry_i[0] | 20'(negate_i[0]), sum_i[4]);
+        {sum_q[5], carry_q[5]} = compress(sum_q[0], carry_q[0] | 20'(negate_q[0]), sum_q[4]);
+        {sum_i[6], carry_i[6]} = compress(sum_i[5], carry_i[5] | 20'(negate_i[1]), carry_i[4] | 20'(negate_i[2]));
+        {sum_q[6], carry_q[6]} = compress(sum_q[5], carry_q[5] | 20'(negate_q[1]), carry_q[4] | 20'(negate_q[2]));
+        total_i = {sum_i[6], 1'b1} + {carry_i[6] | 20'(negate_i[3]), negate_i[4]};
+        total_q = {sum_q[6], 1'b1} + {carry_q[6] | 20'(negate_q[3]), negate_q[4]};
+        error_i = total_i[20:1];
+        error_q = total_q[20:1];
     end
 
     assign next_i = 14'(error_i >>> 6);

@@ -16,15 +16,15 @@ module cfe_equalizer_soft (
 
     logic [20:0]        held [8];
     logic [1:0]         step;
-    logic [1:0]         label_bit;
     logic               select_valid;
     logic               bit_2;
     logic               bit_1;
     logic               bit_0;
+    logic               bit_none;
     logic [20:0]        one_set [4];
     logic [20:0]        zero_set [4];
-    logic [20:0]        one_pair [2];
-    logic [20:0]        zero_pair [2];
+    logic [3:0]         one_pick;
+    logic [3:0]         zero_pick;
     logic [20:0]        one_min;
     logic [20:0]        zero_min;
     logic               min_valid;
@@ -33,6 +33,30 @@ module cfe_equalizer_soft (
     logic signed [7:0]  value;
     logic [23:0]        packed_values;
     logic [1:0]         count;
+
+    function automatic logic [20:0] pass(input logic enable, input logic [20:0] value);
+        pass = {21{enable}} & value;
+    endfunction
+
+    function automatic logic [3:0] first_smallest(input logic [20:0] a, input logic [20:0] b,
+                                                  input logic [20:0] c, input logic [20:0] d);
+        logic b_a;
+        logic c_a;
+        logic d_a;
+        logic c_b;
+        logic d_b;
+        logic d_c;
+        b_a = b < a;
+        c_a = c < a;
+        d_a = d < a;
+        c_b = c < b;
+        d_b = d < b;
+        d_c = d < c;
+        first_smallest[0] = !b_a && !c_a && !d_a;
+        first_smallest[1] = b_a && !c_b && !d_b;
+        first_smallest[2] = c_a && c_b && !d_c;
+        first_smallest[3] = d_a && d_b && d_c;
+    endfunction
 
     // Take the eight candidate metrics, held outside while the label bits are stepped
     always_comb begin
@@ -53,33 +77,50 @@ module cfe_equalizer_soft (
     end
 
     assign select_valid = (step != 2'd0);
-    assign label_bit = step - 2'd1;
 
-    // Gather the symbols whose Gray label bit is one, and those where it is zero; each set position
-    // has at most three sources over the label bits, and GMSK compares symbol 4 with symbol 0
-    assign bit_2 = mod && label_bit == 2'd2;
-    assign bit_1 = mod && label_bit == 2'd1;
-    assign bit_0 = mod && label_bit == 2'd0;
-    assign one_set[0] = bit_1 ? held[2] : bit_0 ? held[1] : held[4];
-    assign one_set[1] = bit_2 ? held[5] : bit_1 ? held[3] : bit_0 ? held[2] : held[4];
-    assign one_set[2] = bit_2 ? held[6] : bit_0 ? held[5] : held[4];
-    assign one_set[3] = bit_2 ? held[7] : bit_1 ? held[5] : bit_0 ? held[6] : held[4];
-    assign zero_set[0] = held[0];
-    assign zero_set[1] = (bit_2 || bit_1) ? held[1] : bit_0 ? held[3] : held[0];
-    assign zero_set[2] = bit_2 ? held[2] : bit_1 ? held[6] : bit_0 ? held[4] : held[0];
-    assign zero_set[3] = bit_2 ? held[3] : (bit_1 || bit_0) ? held[7] : held[0];
-
-    // Take the smallest metric of each set
-    always_comb begin
-        for (int k = 0; k < 2; k++) begin
-            one_pair[k] = (one_set[2 * k + 1] < one_set[2 * k]) ? one_set[2 * k + 1] : one_set[2 * k];
-            zero_pair[k] = (zero_set[2 * k + 1] < zero_set[2 * k]) ? zero_set[2 * k + 1] : zero_set[2 * k];
+    // Decode the label bit into registered selects, since the modulation is constant over a round
+    // and would otherwise head the compare path
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bit_2 <= 1'b0;
+            bit_1 <= 1'b0;
+            bit_0 <= 1'b0;
+            bit_none <= 1'b1;
+        end else if (load) begin
+            bit_2 <= mod;
+            bit_1 <= 1'b0;
+            bit_0 <= 1'b0;
+            bit_none <= !mod;
+        end else if (step != 2'd0) begin
+            bit_2 <= 1'b0;
+            bit_1 <= bit_2;
+            bit_0 <= bit_1;
+            bit_none <= !bit_2 && !bit_1;
         end
     end
 
+    // Gather the symbols whose Gray label bit is one, and those where it is zero; each set position
+    // has at most three sources over the label bits, and GMSK compares symbol 4 with symbol 0
+    // At most one of the bit flags is set, so each position is an AND-OR of its sources
+    assign one_set[0] = pass(bit_1, held[2]) | pass(bit_0, held[1]) | pass(!bit_1 && !bit_0, held[4]);
+    assign one_set[1] = pass(bit_2, held[5]) | pass(bit_1, held[3]) | pass(bit_0, held[2]) | pass(bit_none, held[4]);
+    assign one_set[2] = pass(bit_2, held[6]) | pass(bit_0, held[5]) | pass(!bit_2 && !bit_0, held[4]);
+    assign one_set[3] = pass(bit_2, held[7]) | pass(bit_1, held[5]) | pass(bit_0, held[6]) | pass(bit_none, held[4]);
+    assign zero_set[0] = held[0];
+    assign zero_set[1] = pass(bit_2 || bit_1, held[1]) | pass(bit_0, held[3]) | pass(bit_none, held[0]);
+    assign zero_set[2] = pass(bit_2, held[2]) | pass(bit_1, held[6]) | pass(bit_0, held[4]) | pass(bit_none, held[0]);
+    assign zero_set[3] = pass(bit_2, held[3]) | pass(bit_1 || bit_0, held[7]) | pass(bit_none, held[0]);
+
+    // Take the smallest metric of each set from all six compares at once
+    // The first smallest candidate is picked, and any tie gives the same value.
+    assign one_pick = first_smallest(one_set[0], one_set[1], one_set[2], one_set[3]);
+    assign zero_pick = first_smallest(zero_set[0], zero_set[1], zero_set[2], zero_set[3]);
+
     always_ff @(posedge clk) begin
-        one_min <= (one_pair[1] < one_pair[0]) ? one_pair[1] : one_pair[0];
-        zero_min <= (zero_pair[1] < zero_pair[0]) ? zero_pair[1] : zero_pair[0];
+        one_min <= ({21{one_pick[0]}} & one_set[0]) | ({21{one_pick[1]}} & one_set[1])
+                 | ({21{one_pick[2]}} & one_set[2]) | ({21{one_pick[3]}} & one_set[3]);
+        zero_min <= ({21{zero_pick[0]}} & zero_set[0]) | ({21{zero_pick[1]}} & zero_set[1])
+                  | ({21{zero_pick[2]}} & zero_set[2]) | ({21{zero_pick[3]}} & zero_set[3]);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -4,6 +4,7 @@ module cfe_equalizer_unturn #(
     parameter int WIDTH = 17
 ) (
     input  logic                    clk,
+    input  logic                    forward,
     input  logic signed [WIDTH-1:0] in_i,
     input  logic signed [WIDTH-1:0] in_q,
     output logic signed [WIDTH-1:0] out_i,
@@ -15,10 +16,15 @@ module cfe_equalizer_unturn #(
     logic signed [WIDTH+8:0] scaled_sum;
     logic signed [WIDTH+8:0] scaled_difference;
 
-    // Form I + Q and Q - I
+    // Form I + Q and Q - I, or I - Q and I + Q to turn forward by x(1)
     always_ff @(posedge clk) begin
-        sum        <= (WIDTH + 1)'(in_i) + (WIDTH + 1)'(in_q);
-        difference <= (WIDTH + 1)'(in_q) - (WIDTH + 1)'(in_i);
+        if (forward) begin
+            sum        <= (WIDTH + 1)'(in_i) - (WIDTH + 1)'(in_q);
+            difference <= (WIDTH + 1)'(in_i) + (WIDTH + 1)'(in_q);
+        end else begin
+            sum        <= (WIDTH + 1)'(in_i) + (WIDTH + 1)'(in_q);
+            difference <= (WIDTH + 1)'(in_q) - (WIDTH + 1)'(in_i);
+        end
     end
 
     // Scale by 181 = 128 + 32 + 16 + 4 + 1 and round

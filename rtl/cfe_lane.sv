@@ -123,8 +123,6 @@ module cfe_lane #(
     logic [9:0]  rounded_phase;
     logic [1:0]  quadrant;
     logic [6:0]  table_index;
-    logic [6:0]  lookup_index;
-    logic [7:0]  lookup_mirror;
     logic [1:0]  lookup_quadrant;
     logic [7:0]  sine_index;
     logic        sine_negate;
@@ -133,7 +131,9 @@ module cfe_lane #(
     logic signed [11:0] pair_i;
     logic signed [11:0] pair_q;
     logic signed [11:0] table_value;
-    logic               operand_q;
+    logic               operand_select;
+    logic signed [11:0] pair_next_i;
+    logic signed [11:0] pair_next_q;
     logic signed [11:0] multiplier_operand;
     logic signed [11:0] copy_i;
     logic signed [11:0] copy_q;
@@ -258,19 +258,18 @@ module cfe_lane #(
     end
 
     // Round the phase to 9 bits. Each sample looks up T[i], T[128 - i], T[i]
-    // and T[128 - i], signed for the four products. The index, its mirror and the
+    // and T[128 - i], signed for the four products. The index or its mirror and the
     // quadrant are registered ahead of the table, so they follow the phase a cycle late.
+    // The choice is made from the steps' next values (rotate[1] follows sample_take,
+    // rotate[3] follows rotate[2]), to keep the select off the table's path.
     assign rounded_phase = phase[24:15] + 10'd1;
     assign quadrant = rounded_phase[9:8];
     assign table_index = rounded_phase[7:1];
 
     always_ff @(posedge clk) begin
-        lookup_index <= table_index;
-        lookup_mirror <= 8'd128 - {1'b0, table_index};
+        sine_index <= (sample_take | rotate[2]) ? 8'd128 - {1'b0, table_index} : {1'b0, table_index};
         lookup_quadrant <= quadrant;
     end
-
-    assign sine_index = (rotate[1] | rotate[3]) ? lookup_mirror : {1'b0, lookup_index};
 
     always_comb begin
         if (rotate[1]) begin
@@ -312,31 +311,37 @@ module cfe_lane #(
     assign read_q = read_data[15:0];
 
     // Operand pair: the broadcast sample, or rounded copy components, or rounded errors
-    always_ff @(posedge clk) begin
+    always_comb begin
+        pair_next_i = pair_i;
+        pair_next_q = pair_q;
         if (sample_take) begin
-            pair_i <= bc_sample[23:12];
-            pair_q <= bc_sample[11:0];
+            pair_next_i = bc_sample[23:12];
+            pair_next_q = bc_sample[11:0];
         end else if (tag_data.op == OP_COPY) begin
-            pair_i <= copy_i;
-            pair_q <= copy_q;
+            pair_next_i = copy_i;
+            pair_next_q = copy_q;
         end else if (tag_data.op == OP_ROUND) begin
-            pair_i <= error_i;
-            pair_q <= error_q;
+            pair_next_i = error_i;
+            pair_next_q = error_q;
         end
     end
 
-    // Multiplier, squaring the pair outside the derotation. Its selects and the
-    // accumulator's are registered a cycle ahead, from the derotation steps or
-    // from the tag before the data stage, to keep their fanout off the adders.
     always_ff @(posedge clk) begin
-        if (derotating) begin
-            operand_q <= lookup_quadrant[0] ^ (sample_take | rotate[3]);
-        end else begin
-            operand_q <= (tag_macro.op == OP_SQUARE || tag_macro.op == OP_RESIDUAL_Q);
-        end
+        pair_i <= pair_next_i;
+        pair_q <= pair_next_q;
     end
 
-    assign multiplier_operand = operand_q ? pair_q : pair_i;
+    // Multiplier, squaring the pair outside the derotation. Its operand and the
+    // accumulator's selects are registered a cycle ahead, from the derotation steps or
+    // from the tag before the data stage, to keep their fanout off the adders.
+    // The operand register holds the chosen half of the next pair, so no select
+    // stands between it and the partial products.
+    assign operand_select = derotating ? lookup_quadrant[0] ^ (sample_take | rotate[3])
+                                       : (tag_macro.op == OP_SQUARE || tag_macro.op == OP_RESIDUAL_Q);
+
+    always_ff @(posedge clk) begin
+        multiplier_operand <= operand_select ? pair_next_q : pair_next_i;
+    end
 
     cfe_lane_multiplier u_multiplier (
         .operand (multiplier_operand),

@@ -38,11 +38,10 @@ module cfe_reestimator (
 
     localparam logic [15:0] UPDATE_SCALE = 16'd41722;
 
+    // Saturate where the bits above bit 15 differ from the sign
     function automatic logic signed [15:0] clip16(input logic signed [21:0] value);
-        if (value > 22'sd32767) begin
-            clip16 = 16'sd32767;
-        end else if (value < -22'sd32768) begin
-            clip16 = -16'sd32768;
+        if (value[21:15] != {7{value[21]}}) begin
+            clip16 = value[21] ? -16'sd32768 : 16'sd32767;
         end else begin
             clip16 = 16'(value);
         end
@@ -122,6 +121,9 @@ module cfe_reestimator (
     logic signed [19:0] flipped_q;
     logic signed [25:0] accumulated_i;
     logic signed [25:0] accumulated_q;
+    logic [2:0]         tap_next;
+    logic signed [15:0] round_i [5];
+    logic signed [15:0] round_q [5];
     logic signed [15:0] tap_i;
     logic signed [15:0] tap_q;
     logic signed [21:0] corrected_i;
@@ -148,13 +150,23 @@ module cfe_reestimator (
     assign accumulated_i = sum_i[0] + 26'(flipped_i) + 26'(negate_i);
     assign accumulated_q = sum_q[0] + 26'(flipped_q) + 26'(negate_q);
 
-    // Correct the round's tap by the rounded correlation, or average the two halves
-    always_comb begin
-        tap_i = '0;
-        tap_q = '0;
+    // Correct the round's tap by the rounded correlation, or average the two halves. The round's
+    // tap is registered as convert_tap moves to it, since the round's taps hold through the pass.
+    assign tap_next = (valid[6] && boundary[6]) ? 3'd0 : converting ? convert_tap + 3'd1 : convert_tap;
+
+    for (genvar j = 0; j < 5; j++) begin : g_round_tap
+        assign round_i[j] = round_tap_i[16 * j +: 16];
+        assign round_q[j] = round_tap_q[16 * j +: 16];
+    end
+
+    always_ff @(posedge clk) begin
+        tap_i <= '0;
+        tap_q <= '0;
         for (int j = 0; j < 5; j++) begin
-            tap_i = tap_i | (round_tap_i[16 * j +: 16] & {16{convert_tap == 3'(j)}});
-            tap_q = tap_q | (round_tap_q[16 * j +: 16] & {16{convert_tap == 3'(j)}});
+            if (tap_next == 3'(j)) begin
+                tap_i <= round_i[j];
+                tap_q <= round_q[j];
+            end
         end
     end
 
