@@ -1,0 +1,5 @@
+# Netlist for the scan shift simulation
+
+read_db $::env(SCAN_DB)
+write_verilog $::env(SCAN_NETLIST)
+puts "scan shift: wrote $::env(SCAN_NETLIST)"
