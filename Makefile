@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/cfe.toml
 
-.PHONY: all test early ci signoff cases four-state model-check a1-trial clean
+.PHONY: all test early ci signoff power-sources cases four-state model-check a1-trial clean
 
 all: test
 
@@ -37,9 +37,22 @@ early: $(FLOW_BUILD)/3_place.odb
 # Everything CI runs, in order
 ci: test model-check four-state a1-trial ci-flow early
 
-# Rebuild the level from a clean checkout and sign it off
-signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# Feed points of the supply, from the final database
+power-sources: $(FLOW_BUILD)/6_final.odb scripts/power_sources.py
+	openroad -no_splash -python -exit scripts/power_sources.py $(FLOW_BUILD)/6_final.odb signoff/cfe_power.toml
+
+# Rebuild the level from a clean checkout to GDS, sign it off, then run the project's own layout checks
+# Every step runs even when one before it fails, and the target fails if any did.
+signoff: final power-sources
+	@failed=""; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/cfe || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-final || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory tm2-check || failed="$$failed tm2"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean:
 	rm -rf build/*

@@ -803,7 +803,11 @@ At the slow corner the SRAM's clock-to-output is 5.26 ns against a 7.211 ns
 period, so every read is registered before any logic and every SRAM input
 comes from a flop. The address and data inputs need up to 0.89 ns of hold.
 The clock tree taps each SRAM's ``A_CLK`` one or two buffer levels above its
-port flops' leaves, so that the SRAM is clocked 0.4 to 0.7 ns early.
+port flops' leaves, so that the SRAM is clocked 0.4 to 0.7 ns early. The port
+flops are the flops that drive the SRAM's inputs and take its read data, and
+the lead is measured against the mean of their clock arrivals at the slow
+corner. Where no net of the SRAM's own branch comes within the window, the
+tap goes through one buffer beside the SRAM.
 
 Scan and spare cells
 --------------------

@@ -13,7 +13,7 @@ STAGE_TIMEOUT ?= 3600
 # Draw the layout pictures without a display
 QT_QPA_PLATFORM ?= offscreen
 
-export FLOW_BUILD LANES THREADS UTILIZATION ASPECT CORE_PERIOD_NS FLOW_HOME PDK_ROOT QT_QPA_PLATFORM
+export FLOW_BUILD LANES THREADS PYTHON_EXE UTILIZATION ASPECT CORE_PERIOD_NS FLOW_HOME PDK_ROOT QT_QPA_PLATFORM
 
 # Take LANES from the RTL's default, unless it is given on the command line for a trial
 RTL_LANES := $(shell sed -n 's/^ *parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' rtl/cfe.sv)
@@ -43,7 +43,7 @@ RUN_PYTHON = cd $(CURDIR) && /usr/bin/time -f "$@ %e s" -a -o $(FLOW_BUILD)/repo
 # Remove a stage's output when its recipe fails, so that a crash is never taken for a result
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place place-image ci-flow ci-checks check-floorplan test-floorplan-check pin-order flow-clean
+.PHONY: synth floorplan place cts route final place-image ci-flow ci-checks check-floorplan test-floorplan-check pin-order flow-clean
 
 $(FLOW_BUILD)/reports:
 	mkdir -p $@
@@ -92,6 +92,74 @@ $(FLOW_BUILD)/reports/place_timing.txt: $(FLOW_BUILD)/3_place.odb flow/report_pl
 	  $(FLOW_BUILD)/reports/units/*.json
 
 place: $(FLOW_BUILD)/reports/place_timing.txt
+
+# Clock trees, with each SRAM tapped early, then repair at both corners
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_1_tree.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/load.tcl constraints/cfe_flow.sdc
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/4_1_tree.log flow/cts.tcl
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_1_tree.odb flow/cts_taps.tcl flow/load.tcl constraints/cfe_flow.sdc
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/4_2_taps.log flow/cts_taps.tcl
+
+# Routing, with more threads, since detailed routing is most of the run
+ROUTE_THREADS ?= 8
+route: $(FLOW_BUILD)/5_route.odb
+
+$(FLOW_BUILD)/5_route.odb: private THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl flow/load.tcl constraints/cfe_flow.sdc
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
+
+# Extracted parasitics of the routed database, then the change for what routing left
+$(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/load.tcl
+	cd $(CURDIR) && EXTRACT_STAGE=5_route timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -threads $(THREADS) -exit -log $(FLOW_BUILD)/5_2_extract.log flow/extract.tcl
+
+$(FLOW_BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+
+# Metal fill, final views and GDS
+final: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/fill.json: flow/fill_rules.py
+	python3 flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/fill.json flow/final.tcl flow/load.tcl
+	$(RUN_OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/gds.sh
+	cd $(CURDIR) && timeout $(STAGE_TIMEOUT) sh flow/gds.sh > $(FLOW_BUILD)/6_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/6_gds.log; exit 1; }
+	@if grep -q "ERROR" $(FLOW_BUILD)/6_gds.log; then grep "ERROR" $(FLOW_BUILD)/6_gds.log | head; echo "FAIL flow: GDS merge"; rm -f $@; exit 1; fi
+
+# Shift a pattern through every scan chain of the final netlist
+SCAN_DB ?= $(FLOW_BUILD)/6_final.odb
+.PHONY: scan-shift test-scan-shift
+scan-shift: $(SCAN_DB) scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/scan_shift_cells.v scripts/scan_shift_write.tcl
+	cd $(CURDIR) && timeout 1800 python3 scripts/scan_shift.py $(SCAN_DB) --build $(FLOW_BUILD)/scan
+
+# The shift simulation must fail on each bad database and name its chain
+test-scan-shift: $(SCAN_DB) tests/cases/scan/make_bad.py tests/cases/scan/run.sh
+	cd $(CURDIR) && timeout 3600 sh tests/cases/scan/run.sh $(SCAN_DB)
+
+# Clock skew, insertion delay and the SRAM clock lead of the final layout, by mode and corner
+.PHONY: clock-report test-clock-report tm2-check test-tm2-check check-final
+clock-report: $(FLOW_BUILD)/6_final.odb scripts/clock_report.py scripts/clock_report.tcl constraints/cfe_func.sdc constraints/cfe_shift.sdc constraints/cfe_ports.sdc
+	cd $(CURDIR) && python3 scripts/clock_report.py $(FLOW_BUILD)/6_final.odb --out $(FLOW_BUILD)/reports/clock --jobs 2
+
+# The clock report must fail on an ideal clock and on a lead window that the SRAMs miss
+test-clock-report: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/4_cts.odb scripts/clock_report.py scripts/clock_report.tcl tests/cases/clock_report/run.sh
+	cd $(CURDIR) && MEAS_BUILD=$(FLOW_BUILD)/tests sh tests/cases/clock_report/run.sh $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/4_cts.odb
+
+# Nothing of the block on TopMetal2, measured in the GDS against TM2.bR
+tm2-check: $(FLOW_BUILD)/6_final.gds scripts/tm2_check.py
+	cd $(CURDIR) && $(PYTHON_EXE) scripts/tm2_check.py $(FLOW_BUILD)/6_final.gds
+
+test-tm2-check: scripts/tm2_check.py tests/cases/tm2/make_gds.py tests/cases/tm2/run.sh
+	cd $(CURDIR) && MEAS_BUILD=$(FLOW_BUILD)/tests sh tests/cases/tm2/run.sh
+
+# The floorplan, scan and spare checks on the final database
+check-final: $(FLOW_BUILD)/6_final.odb scripts/check_floorplan.py
+	$(RUN_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/6_final.odb
 
 # Layout picture for the README, from the final placed database
 PLACE_IMAGE ?= doc/images/cfe_place.png

@@ -6,8 +6,19 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set_thread_count $::env(THREADS)
 
 read_db $input_db
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Slow views alone up to placement, then the fast corner too, for hold
+if {[info exists with_fast_corner]} {
+    define_corners slow fast
+    # The SRAM's fast view is characterized at -55 C, the cells' at -40 C
+    foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+        read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+        read_liberty -corner $corner $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram.lib
+    }
+} else {
+    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+}
 
 # Wire parasitics from the platform's correlation, and the signal layers
 source $platform/setRC.tcl

@@ -7,6 +7,9 @@ import odb
 from common import BUILD, domain_of, fail, is_flop, log, open_design, plain_name, save
 
 SPARE_SHARE = 0.025
+# Ties, repair buffers and the clock trees add about 19% to the cell area after global placement (run r10),
+# and the share counts on the final cells
+LATER_GROWTH = 1.19
 
 # Contents of each group as (cell, count), with flops named by their clock
 COMPARE_GROUP = [("sg13g2_mux2_1", 16), ("sg13g2_xor2_1", 4), ("sg13g2_nor2_1", 6), ("sg13g2_nand2_1", 3),
@@ -80,10 +83,10 @@ held_nets = []
 
 
 def add_group(name, contents, x, y, clock_net=None):
-    tie_cell = odb.dbInst_create(block, master("sg13g2_tielo"), f"{name}_tie")
+    tie_cell = odb.dbInst_create(block, master("sg13g2_tielo"), f"{name}_tie_low_cell")
     tie_net = odb.dbNet_create(block, f"{name}_tie_low")
     tie_cell.findITerm("L_LO").connect(tie_net)
-    tie_high_cell = odb.dbInst_create(block, master("sg13g2_tiehi"), f"{name}_tie_high")
+    tie_high_cell = odb.dbInst_create(block, master("sg13g2_tiehi"), f"{name}_tie_high_cell")
     tie_high_net = odb.dbNet_create(block, f"{name}_tie_high")
     tie_high_cell.findITerm("L_HI").connect(tie_high_net)
     placed = [tie_cell, tie_high_cell]
@@ -121,7 +124,7 @@ def add_group(name, contents, x, y, clock_net=None):
 
 # Dense groups beside the winner compare and the ring registers
 # Their flops share the clock leaf of the unit's own registers, which no lane gate stops
-budget = SPARE_SHARE * cell_area
+budget = SPARE_SHARE * LATER_GROWTH * cell_area
 x, y, members = centroid("u_winner.")
 spent = add_group("spare_compare", COMPARE_GROUP, x, y, members[0].findITerm("CLK").getNet())
 x, y, members = centroid("u_ring.")
@@ -144,12 +147,20 @@ while len(points) < wanted:
     if len(points) < wanted:
         rows += 1
         columns += 1
-for index, (x, y) in enumerate(points[:wanted]):
+
+# Take the grid points farthest from those already taken, so that the groups reach every part of the core
+chosen = [min(points, key=lambda point: abs(point[0] - core.xCenter()) + abs(point[1] - core.yCenter()))]
+while len(chosen) < wanted:
+    chosen.append(max((point for point in points if point not in chosen),
+                      key=lambda point: min((point[0] - x) ** 2 + (point[1] - y) ** 2 for x, y in chosen)))
+chosen.sort(key=lambda point: (point[1], point[0]))
+for index, (x, y) in enumerate(chosen):
     spent += add_group(f"spare_grid_{index}", GRID_GROUP, x, y)
 
 log(f"spare cells: {spent:.0f} um2 for a budget of {budget:.0f} um2 ({100 * spent / cell_area:.2f}% of {cell_area:.0f} um2)")
 with open(f"{BUILD}/reports/spares.txt", "w") as handle:
-    handle.write(f"Spare area {spent:.0f} um2, {100 * spent / cell_area:.2f}% of the cell area {cell_area:.0f} um2, "
+    handle.write(f"Spare area {spent:.0f} um2, {100 * spent / cell_area:.2f}% of the cell area {cell_area:.0f} um2 at global placement "
+                 f"({100 * spent / cell_area / LATER_GROWTH:.2f}% of the expected final area), "
                  f"in {2 + wanted} groups ({wanted} on a {columns} x {rows} grid)\n")
     handle.write("\n".join(report) + "\n")
 for line in report[:3]:

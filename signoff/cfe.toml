@@ -1,10 +1,14 @@
-include = "signoff/cfe.limits.toml"
+include = ["signoff/cfe.limits.toml", "signoff/cfe_power.toml"]
 design = "design.json"
 
+# The flow's build folder, which a trial can change with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -77,3 +81,40 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
+
+# Crossings between the clocks, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_request", "u_ring.snap_acknowledge", "u_ring_link.cfg_acknowledge", "u_ring_link.snap_request"]
+reason = "toggles of the configuration and snapshot handshakes, each taken through three cfe_sync stages in the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+modes = ["func"]
+reason = "ring reset pin, asserted at once and released through cfe_reset_sync's two stages; test mode bypasses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "core reset pin, asserted at once and released through cfe_reset_sync's two stages; test mode bypasses it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage[1]", "u_ring_reset_sync.stage[1]"]
+reason = "each domain's reset level reaches the other domain as a level through a two-stage cfe_sync, which clears it synchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_bundle"]
+to = ["u_ring_link.received_force_rounds", "u_ring_link.received_threshold"]
+reason = "configuration bundle, held in the ring clock while its request toggle crosses, and loaded in the core clock only by the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_link.snap_bundle"]
+to = ["u_ring.offset", "u_ring.status_fields"]
+reason = "snapshot bundle, held in the core clock while its request toggle crosses, and loaded in the ring clock only by the synchronized toggle"

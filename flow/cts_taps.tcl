@@ -1,0 +1,278 @@
+# SRAM clock taps and repair of cfe
+
+set input_db $::env(FLOW_BUILD)/4_1_tree.odb
+set sdc_file constraints/cfe_flow.sdc
+set with_fast_corner 1
+source flow/load.tcl
+set block [ord::get_db_block]
+set reports $build/reports
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+    sta::find_timing
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [expr {[$path arrival] * 1e9}]
+}
+
+proc mean_register_arrival {clock} {
+    report_worst_slack -max
+    set sum 0.0
+    set count 0
+    set missing {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} {
+            lappend missing [get_full_name $pin]
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {[llength $missing]} {
+        puts "cts: [llength $missing] $clock register clock pins without an arrival, first [lindex $missing 0]"
+    }
+    return [expr {$sum / $count}]
+}
+
+# Registers that feed an SRAM's inputs or take its read data, through buffers
+proc port_flops {inst} {
+    set flops {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK"} {
+            continue
+        }
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set queue [list [list $net [$iterm isInputSignal]]]
+        set seen {}
+        while {[llength $queue]} {
+            lassign [lindex $queue 0] net upstream
+            set queue [lrange $queue 1 end]
+            if {[lsearch $seen [$net getName]] >= 0} {
+                continue
+            }
+            lappend seen [$net getName]
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || [$other isOutputSignal] != $upstream} {
+                    continue
+                }
+                set master [[$cell getMaster] getName]
+                if {[$cell findITerm CLK] ne "NULL" && ![string match *slgcp* $master]} {
+                    lappend flops [$cell getName]
+                } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                    foreach pin [$cell getITerms] {
+                        if {[$pin isOutputSignal] == !$upstream && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+                            lappend queue [list [$pin getNet] $upstream]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $flops]
+}
+
+proc port_flop_arrival {inst} {
+    set sum 0.0
+    set count 0
+    foreach name [port_flops $inst] {
+        set arrival [clock_arrival [get_pins $name/CLK]]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "cts: no port flops found for [$inst getName]"
+    }
+    return [list [expr {$sum / $count}] $count]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# SRAMs and the clock nets that they were on
+set srams {}
+set sram_file [open $build/4_1_sram_clocks.txt]
+foreach line [split [string trim [read $sram_file]] "\n"] {
+    lassign [split $line " "] inst_name net_name
+    lappend srams [list [$block findInst $inst_name] $net_name]
+}
+close $sram_file
+
+# Hang each SRAM on the tree net whose arrival comes nearest the planned lead
+# The lead lets the SRAM inputs keep their hold without delay cells, and gives the read data the same time back.
+# Arrivals here are late ones, about 5% above the mean of early and late that the clock report reads, so aim at 0.58 ns.
+set lead_target 0.58
+set lead_window {0.4 0.7}
+set core_mean [mean_register_arrival core_clk]
+puts [format "cts: mean core_clk register arrival %.3f ns" $core_mean]
+set taken {}
+set taps 0
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+foreach entry $srams {
+    lassign $entry inst root_name
+    lassign [port_flop_arrival $inst] port_mean port_count
+    set iterm [$inst findITerm A_CLK]
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    # Rank the nets of the SRAM's own branch by their predicted lead
+    set candidates {}
+    set queue [list [$block findNet $root_name]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach load [$net getITerms] {
+            set master [[$load getInst] getMaster]
+            if {[$load isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
+                foreach out [[$load getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [$out getNet]
+                    }
+                }
+            }
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || [llength [$net getITerms]] > 8 || [lsearch $taken [$net getName]] >= 0} {
+            continue
+        }
+        set box [[$driver getInst] getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / 1000.0}]
+        if {$distance > 1000} {
+            continue
+        }
+        set driver_arrival [clock_arrival [get_pins [$driver getName]]]
+        if {$driver_arrival eq ""} {
+            continue
+        }
+        set predicted [expr {$port_mean - $driver_arrival - 0.0001 * $distance}]
+        lappend candidates [list [expr {abs($predicted - $lead_target)}] $net $predicted $distance]
+    }
+    if {![llength $candidates]} {
+        error "cts: no tree net within reach of [$inst getName]"
+    }
+
+    # Try the best few, measured, alone and through a buffer beside the SRAM, which takes back about 0.1 ns of lead
+    # Each branch offers only a few steps of 0.15 to 0.3 ns, so the buffer gives the points between them.
+    set tap_buffer [odb::dbInst_create $block $tap_master "sram_clock_tap_$taps"]
+    set tap_net [odb::dbNet_create $block "sram_clock_tap_${taps}_net"]
+    $tap_net setSigType CLOCK
+    set sram_box [$inst getBBox]
+    if {$pin_y < ([$sram_box yMin] + [$sram_box yMax]) / 2} {
+        $tap_buffer setLocation $pin_x [expr {[$sram_box yMin] - 45000}]
+    } else {
+        $tap_buffer setLocation $pin_x [expr {[$sram_box yMax] + 45000}]
+    }
+    $tap_buffer setPlacementStatus PLACED
+    [$tap_buffer findITerm X] connect $tap_net
+    set best ""
+    set best_error 1e9
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+        lassign $candidate error net predicted distance
+        set lead 1e9
+        foreach buffered {0 1} {
+            if {$buffered && $lead < $lead_target + 0.05} {
+                continue
+            }
+            if {$buffered} {
+                [$tap_buffer findITerm A] connect $net
+                $iterm connect $tap_net
+            } else {
+                $iterm connect $net
+            }
+            estimate_parasitics -placement
+            set lead [expr {[lindex [port_flop_arrival $inst] 0] - [clock_arrival [get_pins [$inst getName]/A_CLK]]}]
+            puts [format "cts: %s on %s%s, %.0f um away, lead %.3f ns predicted, %.3f measured" [$inst getName] [$net getName] \
+                [expr {$buffered ? " through a buffer" : ""}] $distance $predicted $lead]
+            $iterm disconnect
+            [$tap_buffer findITerm A] disconnect
+            if {abs($lead - $lead_target) < $best_error} {
+                set best [list $net $buffered]
+                set best_error [expr {abs($lead - $lead_target)}]
+            }
+        }
+        if {$best_error < 0.05} {
+            break
+        }
+    }
+    lassign $best net buffered
+    if {$buffered} {
+        [$tap_buffer findITerm A] connect $net
+        $iterm connect $tap_net
+        incr taps
+    } else {
+        $iterm connect $net
+        odb::dbInst_destroy $tap_buffer
+        odb::dbNet_destroy $tap_net
+    }
+    lappend taken [$net getName]
+}
+estimate_parasitics -placement
+
+# Built tree: port budgets count from the mean register arrival, so read the constraints again
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_mean [mean_register_arrival core_clk]
+
+# Report each SRAM's lead at the slow corner
+set lead_file [open $reports/cts_sram_lead.txt w]
+puts $lead_file [format "%-42s %-40s %9s %9s %6s %9s" SRAM "A_CLK net" arrival "port flops" count lead]
+set misses 0
+foreach entry $srams {
+    set inst [lindex $entry 0]
+    set arrival [clock_arrival [get_pins [$inst getName]/A_CLK]]
+    lassign [port_flop_arrival $inst] port_mean port_count
+    set lead [expr {$port_mean - $arrival}]
+    if {$lead < [lindex $lead_window 0] || $lead > [lindex $lead_window 1]} {
+        incr misses
+    }
+    puts $lead_file [format "%-42s %-40s %9.3f %9.3f %6d %9.3f" [$inst getName] [[[$inst findITerm A_CLK] getNet] getName] $arrival $port_mean $port_count $lead]
+}
+puts $lead_file "\nArrivals at the slow corner, in ns: lead is the mean clock arrival at the port flops minus the SRAM's."
+puts $lead_file [format "Mean core_clk register arrival %.3f ns. Leads outside %s ns: %d" $core_mean $lead_window $misses]
+close $lead_file
+puts "cts: SRAM leads outside $lead_window ns: $misses"
+report_clock_skew
+report_wns
+report_tns
+report_worst_slack -min
+
+# Repair setup, then hold at both corners, with the SRAMs' lead in place
+set start [clock seconds]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0 -max_utilization 70 -max_passes 10 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+puts "cts: repair took [expr {[clock seconds] - $start}] s"
+report_design_area
+
+# Legalize the tree and the repair buffers
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+report_clock_skew
+
+write_db $build/4_cts.odb

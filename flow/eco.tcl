@@ -1,0 +1,87 @@
+# Engineering change on the routed database of cfe: slew, capacitance and hold left after routing
+
+set input_db $::env(FLOW_BUILD)/5_route.odb
+set sdc_file constraints/cfe_flow.sdc
+set with_fast_corner 1
+set ::clock_tree_built 1
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build/reports
+
+proc report_step {label} {
+    puts "eco: $label"
+    report_wns
+    report_tns
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout
+}
+
+# Note each cell's master and place, to find the nets that the change touches
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+# Time the routed wires as extracted
+read_spef -corner slow $build/5_route.spef
+read_spef -corner fast $build/5_route.spef
+report_step "routed, before the change"
+set before [cell_states]
+
+# Repair slew and capacitance, setup in functional mode, then hold at both corners
+remove_fillers
+global_route -start_incremental
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin 0 -max_passes 5
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net of a new, resized or moved cell, so that the router lays them again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched $net
+        }
+    }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Fill the rows again and route the touched nets
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 7 -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route {*}$route_args
+    incr rounds
+}
+check_antennas -report_file $reports/eco_antennas.txt
+write_db $build/5_3_eco.odb
