@@ -2,9 +2,12 @@
 # Floorplan and scan check of cfe
 
 import json
+import math
 import os
+import re
 import sys
 
+import numpy
 import odb
 from openroad import Design, Tech
 
@@ -33,14 +36,30 @@ SCAN_MASTERS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13
 FLOP_PREFIXES = ("sg13g2_df", "sg13g2_sdf")
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
+FILL_PREFIX = "sg13g2_fill_"
+DIODE_MASTER = "sg13g2_antennanp"
+# Hold repair puts delay cells into the scan paths, as it does into any other short path
+SCAN_PATH_PREFIXES = ("sg13g2_buf", "sg13g2_dlygate")
+CLOCK_DRIVER = re.compile(r"sg13g2_(buf|inv|s?lgcp)")
+
+# Spare cells, with the share counted as flow/spares.py counts it
+SPARE_SHARE = 0.025
+SPARE_SHARE_TOLERANCE = 0.003
+SPARE_REACH = 100.0
+GRID_REACH = 150.0
+GRID_STEP = 2.0
+COMPARE_MINIMUM = {"mux2": 16, "xor2": 4, "nor2": 6, "nand2": 3, "inv": 3, "core_clk flop": 2}
+RING_FLOPS = 2
+RING_GATES = 20
 
 if len(sys.argv) < 2:
-    print("usage: openroad -python -exit scripts/check_floorplan.py DATABASE [FLOORPLAN_JSON] [PIN_ORDER]")
+    print("usage: openroad -python -exit scripts/check_floorplan.py DATABASE [FLOORPLAN_JSON] [PIN_ORDER] [SPARES_REPORT]")
     sys.exit(2)
 database = sys.argv[1]
 settings_file = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(database), "floorplan.json")
 order_file = sys.argv[3] if len(sys.argv) > 3 else "flow/pin_order.txt"
-for path in (database, settings_file, order_file):
+spares_file = sys.argv[4] if len(sys.argv) > 4 else os.path.join(os.path.dirname(settings_file), "reports", "spares.txt")
+for path in (database, settings_file, order_file, spares_file):
     if not os.path.exists(path):
         print(f"FAIL cannot read {path}")
         sys.exit(1)
@@ -57,6 +76,7 @@ settings = json.load(open(settings_file))
 core = block.getCoreArea()
 die = block.getDieArea()
 failures = []
+not_checked = []
 
 
 def check(name, passed, detail):
@@ -65,12 +85,26 @@ def check(name, passed, detail):
         failures.append(name)
 
 
+def skip(name, detail):
+    print(f"NOT CHECKED {name}: {detail}", flush=True)
+    not_checked.append(name)
+
+
 def um(value):
     return value / dbu
 
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def area(inst):
+    return inst.getMaster().getWidth() * inst.getMaster().getHeight() / dbu / dbu
+
+
+def cell_centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
 
 
 # Outline
@@ -85,9 +119,17 @@ check("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
       f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um, {aspect:.3f}:1, target {ASPECT}:1 +/- {ASPECT_TOLERANCE}")
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER]
-placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / dbu / dbu
+
+# Count fill cells and antenna diodes apart, since neither is logic
+fill = [inst for inst in cells if inst.getMaster().getName().startswith(FILL_PREFIX)]
+diodes = [inst for inst in cells if inst.getMaster().getName() == DIODE_MASTER]
+fill_area = sum(area(inst) for inst in fill)
+diode_area = sum(area(inst) for inst in diodes)
+placed_area = sum(area(inst) for inst in block.getInsts()) - fill_area - diode_area
 check("placed utilization", placed_area / core_area <= PLACED_UTILIZATION_LIMIT,
-      f"{100 * placed_area / core_area:.1f}% of the core with scan, spares and repair, limit {100 * PLACED_UTILIZATION_LIMIT:.0f}%")
+      f"{100 * placed_area / core_area:.1f}% of the core in logic and SRAMs with scan, spares, tree and repair, "
+      f"limit {100 * PLACED_UTILIZATION_LIMIT:.0f}%; apart: {len(fill)} fill cells ({100 * fill_area / core_area:.1f}%), "
+      f"{len(diodes)} diodes ({100 * diode_area / core_area:.2f}%)")
 
 # SRAMs: count, legality, rows and orientation
 check("SRAM count", len(macros) == LANES + 4, f"{len(macros)} SRAMs for LANES = {LANES}")
@@ -302,7 +344,7 @@ def scan_loads(net, port):
             inst = iterm.getInst()
             if iterm.getMTerm().getName() == "SCD":
                 loads.append(inst)
-            elif inst.getMaster().getName().startswith("sg13g2_buf") and inst.findITerm("X").getNet() is not None:
+            elif inst.getMaster().getName().startswith(SCAN_PATH_PREFIXES) and inst.findITerm("X").getNet() is not None:
                 pending.append(inst.findITerm("X").getNet())
     return loads, ends
 
@@ -354,6 +396,158 @@ if core_lengths:
 unchained = [plain(inst.getName()) for inst in flops if inst.getName() not in seen]
 check("every flop on a chain", not unchained, f"{len(unchained)} flops on no chain {unchained[:3]}")
 
+# Spare flops on the chains
+spares = [inst for inst in cells if inst.getName().startswith("spare_")]
+spare_ties = [inst for inst in spares if inst.getMaster().getName().startswith("sg13g2_tie")]
+spare_flops = [inst for inst in spares if inst.getMaster().getName().startswith(FLOP_PREFIXES)]
+spare_chained = [inst for inst in spare_flops if inst.getName() in seen]
+check("spare flops on chains", bool(spare_flops) and len(spare_chained) == len(spare_flops),
+      f"{len(spare_chained)} of {len(spare_flops)} spare flops on a chain; off: "
+      f"{[plain(inst.getName()) for inst in spare_flops if inst.getName() not in seen][:3]}")
+
+
+def function(inst):
+    """Cell kind without its drive strength, and flops by the clock they trace to"""
+    if inst.getMaster().getName().startswith(FLOP_PREFIXES):
+        return f"{clock_port(inst)} flop"
+    return re.sub(r"^sg13g2_|_\d+$", "", inst.getMaster().getName())
+
+
+# Spare groups as the spares report lists them
+groups = {}
+strays = []
+for inst in spares:
+    match = re.match(r"(spare_(grid_\d+|[a-z]+))_", inst.getName())
+    if match:
+        groups.setdefault(match.group(1), []).append(inst)
+    else:
+        strays.append(inst.getName())
+listed = {}
+header = None
+unread = []
+for line in open(spares_file):
+    fields = re.match(r"(spare_\S+)\s+at \(\s*[-\d.]+,\s*[-\d.]+\) um: (.+); flops on \S+$", line.strip())
+    summary = re.match(r"Spare area (\d+) um2, ([\d.]+)% of the cell area (\d+) um2(?: at global placement \([\d.]+% of the expected final area\))?, in (\d+) groups", line)
+    if summary:
+        header = summary
+    elif fields:
+        contents = {}
+        for item in fields.group(2).split(", "):
+            count, cell = item.split(" ", 1)
+            contents[re.sub(r"_\d+$", "", cell)] = int(count)
+        listed[fields.group(1)] = contents
+    elif line.strip():
+        unread.append(line.strip())
+short = []
+for name, contents in listed.items():
+    present = {}
+    for inst in groups.get(name, []):
+        present[function(inst)] = present.get(function(inst), 0) + 1
+    lacking = {kind: f"{present.get(kind, 0)} of {count}" for kind, count in contents.items() if present.get(kind, 0) < count}
+    if lacking:
+        short.append(f"{name} {lacking}")
+unlisted = sorted(set(groups) - set(listed)) + strays
+report_groups = int(header.group(4)) if header else None
+check("spare groups", header is not None and not unread and report_groups == len(listed) and not short and not unlisted,
+      f"{len(groups)} groups in the database, {len(listed)} in {spares_file} (which counts {report_groups}); "
+      f"short of their listed cells: {short[:2]}; not listed: {unlisted[:3]}; unread report lines: {unread[:1]}")
+
+# Spare share, counted as flow/spares.py counts it: gates and flops without their tie cells,
+# over every other logic cell (spares, fill and diodes excluded)
+spare_area = sum(area(inst) for inst in spares) - sum(area(inst) for inst in spare_ties)
+logic_area = sum(area(inst) for inst in cells) - fill_area - diode_area - sum(area(inst) for inst in spares)
+share = spare_area / logic_area if logic_area > 0 else 0.0
+at_placement = f"; flow/spares.py counted {header.group(2)}% of {header.group(3)} um2 at global placement" if header else ""
+check("spare share", abs(share - SPARE_SHARE) <= SPARE_SHARE_TOLERANCE,
+      f"spare gates and flops {spare_area:.0f} um2 are {100 * share:.2f}% of the other logic cells' {logic_area:.0f} um2, "
+      f"target {100 * SPARE_SHARE:.1f}% +/- {100 * SPARE_SHARE_TOLERANCE:.1f} (tie cells apart, {len(spare_ties)} cells){at_placement}")
+
+# Dense groups at the centre of the winner compare's and the ring node's registers
+for label, group, unit in (("compare", "spare_compare", "u_winner."), ("ring", "spare_ring", "u_ring.")):
+    registers = [inst for inst in flops if plain(inst.getName()).startswith(unit) and not inst.getName().startswith("spare_")]
+    members = groups.get(group, [])
+    if not registers or not members:
+        check(f"{label} spares place", False, f"{len(members)} cells in {group}, {len(registers)} {unit}* registers")
+    else:
+        points = [cell_centre(inst) for inst in registers]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        farthest = max(math.dist(cell_centre(inst), middle) for inst in members)
+        check(f"{label} spares place", farthest <= SPARE_REACH,
+              f"{len(members)} cells of {group} at most {farthest:.1f} um from the centre ({middle[0]:.1f}, {middle[1]:.1f}) "
+              f"of the {len(registers)} {unit}* registers, limit {SPARE_REACH:.0f} um")
+compare = {}
+for inst in groups.get("spare_compare", []):
+    compare[function(inst)] = compare.get(function(inst), 0) + 1
+lacking = {kind: compare.get(kind, 0) for kind, count in COMPARE_MINIMUM.items() if compare.get(kind, 0) < count}
+check("compare spares contents", not lacking,
+      f"at least {', '.join(f'{count} {kind}' for kind, count in COMPARE_MINIMUM.items())}; short: {lacking}")
+ring_members = groups.get("spare_ring", [])
+ring_flops = [inst for inst in ring_members if function(inst) == "ring_clk flop"]
+ring_gates = [inst for inst in ring_members if not inst.getMaster().getName().startswith(FLOP_PREFIXES + ("sg13g2_tie",))]
+check("ring spares contents", len(ring_flops) >= RING_FLOPS and len(ring_gates) >= RING_GATES,
+      f"{len(ring_flops)} ring_clk flops and {len(ring_gates)} gates, at least {RING_FLOPS} and {RING_GATES}")
+
+# Grid groups: every placeable point of the core within reach of a group's centre, sampled on a fine grid
+grid_centres = []
+for name, members in groups.items():
+    if name.startswith("spare_grid_"):
+        points = [cell_centre(inst) for inst in members]
+        grid_centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+xs = numpy.arange(core.xMin() / dbu + GRID_STEP / 2, core.xMax() / dbu, GRID_STEP)
+ys = numpy.arange(core.yMin() / dbu + GRID_STEP / 2, core.yMax() / dbu, GRID_STEP)
+
+
+def span(low, high, axis):
+    return numpy.searchsorted(axis, low / dbu), numpy.searchsorted(axis, high / dbu)
+
+
+placeable = numpy.zeros((len(ys), len(xs)), dtype=bool)
+for row in block.getRows():
+    box = row.getBBox()
+    (top, bottom), (left, right) = span(box.yMin(), box.yMax(), ys), span(box.xMin(), box.xMax(), xs)
+    placeable[top:bottom, left:right] = True
+for box in hard + [inst.getBBox() for inst in macros]:
+    (top, bottom), (left, right) = span(box.yMin(), box.yMax(), ys), span(box.xMin(), box.xMax(), xs)
+    placeable[top:bottom, left:right] = False
+reach = numpy.full(placeable.shape, numpy.inf)
+for x, y in grid_centres:
+    reach = numpy.minimum(reach, numpy.hypot(xs[None, :] - x, ys[:, None] - y))
+if grid_centres and placeable.any():
+    worst = numpy.where(placeable, reach, 0).argmax()
+    worst_y, worst_x = numpy.unravel_index(worst, reach.shape)
+    check("spare grid reach", reach[worst_y, worst_x] <= GRID_REACH,
+          f"{len(grid_centres)} grid groups; every placeable point (rows outside hard blockages, every {GRID_STEP:.0f} um) "
+          f"lies within {reach[worst_y, worst_x]:.1f} um of a group's centre (Euclidean), limit {GRID_REACH:.0f} um, "
+          f"worst at ({xs[worst_x]:.0f}, {ys[worst_y]:.0f}); over SRAMs and halos the core reaches {reach.max():.1f} um")
+else:
+    check("spare grid reach", False, f"{len(grid_centres)} grid groups, {int(placeable.sum())} placeable points")
+
+# Spare flops on clock-tree leaves, once a buffer or inverter drives a register's clock pin
+leaf_drivers = set()
+for inst in flops:
+    net = inst.findITerm("CLK").getNet()
+    source = driver(net) if net is not None else None
+    if source is not None and re.match(r"sg13g2_(buf|inv)", source.getInst().getMaster().getName()):
+        leaf_drivers.add(source.getInst().getName())
+if not leaf_drivers:
+    skip("spare clock leaves", "no buffer or inverter drives a register clock pin, so there is no clock tree yet; "
+         f"{len(spare_flops)} spare flops hang on the port nets and gated clocks")
+else:
+    off_leaf = []
+    domains = set()
+    for inst in spare_flops:
+        net = inst.findITerm("CLK").getNet()
+        source = driver(net) if net is not None else None
+        domain = clock_port(inst)
+        domains.add(domain)
+        if net is None or net.getBTerms() or source is None or not CLOCK_DRIVER.match(source.getInst().getMaster().getName()):
+            off_leaf.append(f"{plain(inst.getName())} on {plain(net.getName()) if net else 'no net'}")
+        elif domain not in ("core_clk", "ring_clk"):
+            off_leaf.append(f"{plain(inst.getName())} traces to {domain}")
+    check("spare clock leaves", bool(spare_flops) and not off_leaf and {"core_clk", "ring_clk"} <= domains,
+          f"{len(spare_flops)} spare flops on leaves of a tree with {len(leaf_drivers)} leaf drivers, "
+          f"clocks {sorted(str(domain) for domain in domains)}; off a leaf: {off_leaf[:3]}")
+
 # Routing layers: signals up to Metal5, supplies on TopMetal1 at most, TopMetal2 empty
 high_signal = []
 top_metal2 = 0
@@ -401,5 +595,6 @@ for net_name in ("VDD", "VSS"):
     check(f"{net_name} grid", len(metal5) > 0 and len(top_metal1) > 0,
           f"{len(metal5)} Metal5 straps east to west beside the SRAMs, {len(top_metal1)} TopMetal1 straps north to south")
 
-print(f"{len(failures)} checks failed" + (f": {', '.join(failures)}" if failures else ""))
+print(f"{len(failures)} checks failed" + (f": {', '.join(failures)}" if failures else "")
+      + (f"; not checked: {', '.join(not_checked)}" if not_checked else ""))
 sys.exit(1 if failures else 0)
