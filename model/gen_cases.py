@@ -374,6 +374,178 @@ def lane0_margin():
     return case
 
 
+def offset_clip():
+    case = Case("offset_clip", control=0)
+    rng = case_rng(case.name)
+    for draws in range(200):
+        channel = burst.fixed_channel([1.0, 0.2, 0.0, 0.0, 0.0], rng)
+        tsc = int(rng.integers(0, 8))
+        samples, _ = burst.make_burst(rng, 0, tsc, channel, -1000.0, 0, 30.0, None, 1200.0)
+
+        # turn the samples before the fit window by +60 degrees and those after it by -60
+        index = np.arange(cfe_model.BURST_SAMPLES)
+        turn = np.where(index < cfe_model.ENERGY_START, np.exp(1j * np.pi / 3),
+                        np.where(index >= cfe_model.ENERGY_START + 16, np.exp(-1j * np.pi / 3), 1.0))
+        value = (samples[:, 0] + 1j * samples[:, 1]) * turn
+        samples = np.stack([burst.quantize(value.real), burst.quantize(value.imag)], axis=1)
+        trace = cfe_model.process_burst(samples, 0, tsc, 0, 0, case.threshold)[2]
+
+        # keep a burst with a phase product of no positive real part and a saturated offset
+        turned = [r["round"] for r in trace["rounds"] if r["Pi"][0] <= 0 and r["Pi"][1] != 0]
+        total = cfe_model.lane_hypothesis(trace["winner"]) + cfe_model.signed(trace["rounds"][-1]["correction"], 24)
+        if turned and total < -(1 << 17):
+            break
+    else:
+        raise RuntimeError("offset_clip: no burst with a turned phase product and a saturated offset")
+    case.add(samples, 0, tsc, 9, note=f"GMSK -1000 Hz, 30 dB, halves turned +60 and -60 degrees about the fit window, "
+             f"phase product with no positive real part in round {turned[0]}, offset {total} before saturation")
+    return case
+
+
+COPY_LIMIT = 23148
+
+
+def lane4_samples(copy_i, copy_q, mod):
+    """Samples that lane 4's search derotation turns into the given copy, rounded and clipped."""
+    word = cfe_model.frequency_word(mod, 4, 0)
+    start = ((-147 * word) % (1 << 25)) >> 1
+    index = np.arange(cfe_model.BURST_SAMPLES)
+    angle = ((start + index * word) & cfe_model.PHASE_MASK) * (2 * np.pi / (1 << 24))
+    value = (copy_i + 1j * copy_q) * np.exp(1j * angle) * 256 / 2047
+    return np.stack([burst.quantize(value.real), burst.quantize(value.imag)], axis=1)
+
+
+def square_burst(tsc, level, spread, rng):
+    """GMSK burst whose copy in lane 4 is the training code one symbol late at full scale, and a constant level elsewhere."""
+    values = np.ones(cfe_model.BURST_SAMPLES)
+    for n, s in cfe_model.known_symbols(0, tsc).items():
+        values[n] = 1 - 2 * (s >> 2)
+    copy = np.full(cfe_model.BURST_SAMPLES, float(level))
+    for n in range(cfe_model.TRAINING_START, cfe_model.TRAINING_START + 26):
+        copy[n] = COPY_LIMIT * values[n - 1]
+    copy[cfe_model.EQUALIZED_SYMBOLS:] = 0
+    samples = lane4_samples(copy, np.zeros(cfe_model.BURST_SAMPLES), 0)
+
+    # spread the data samples, so that a one-step change of a tap moves some soft value
+    data = list(range(3, 61)) + list(range(87, 145))
+    samples[data] = np.clip(samples[data] + rng.integers(-spread, spread + 1, (len(data), 2)), -2048, 2047)
+    return samples
+
+
+def refit_sums(trace, number, half):
+    """Refitted taps of one half in one round before the 16-bit saturation, as (I, Q) pairs."""
+    record = trace["rounds"][number]
+    copy = np.array(record["copy"], dtype=np.int64)
+    y_i = (copy >> 16) - ((copy >> 31) << 16)
+    y_q = (copy & 0xFFFF) - (((copy >> 15) & 1) << 16)
+    detected = np.array(record["detected"], dtype=np.int64)
+    taps = [tuple(t) for t in record["taps"]]
+    n = np.array(list(cfe_model.HALVES[half]), dtype=np.int64)
+    table_i, table_q = cfe_model.rotation_table(taps)
+    error_i = y_i[n + trace["window"]] - sum(table_i[k][detected[n - k]] for k in range(5))
+    error_q = y_q[n + trace["window"]] - sum(table_q[k][detected[n - k]] for k in range(5))
+    sums = []
+    for j in range(5):
+        turned_i, turned_q = cfe_model.rotate_back_array(error_i, error_q, detected[n - j])
+        sums.append((taps[j][0] + ((int(np.sum(turned_i)) + 32) >> 6), taps[j][1] + ((int(np.sum(turned_q)) + 32) >> 6)))
+
+    # stop if the saturated sums are not the model's, because the search below relies on them
+    fitted = record["h2" if half else "h1"]
+    if [[cfe_model.saturate(i, 16), cfe_model.saturate(q, 16)] for i, q in sums] != fitted:
+        raise RuntimeError(f"refit_clip: refitted taps of round {number + 1} differ from the model's")
+    return sums
+
+
+def last_round_moves(samples, tsc, trace, tap):
+    """Whether the last round's soft words or update change with one tap's I one step higher."""
+    taps = [list(t) for t in trace["rounds"][-1]["taps"]]
+    taps[tap][0] += 1
+    word = cfe_model.frequency_word(0, trace["winner"], trace["rounds"][-2]["correction"])
+    y_i, y_q, _ = cfe_model.derotate(samples[:, 0], samples[:, 1], word)
+    detected = cfe_model.equalize(y_i, y_q, trace["window"], taps, 0, tsc)[0]
+    soft = cfe_model.pack_soft(cfe_model.soft_values(y_i, y_q, trace["window"], taps, detected, 0))
+    update = cfe_model.reestimate(y_i, y_q, trace["window"], detected, taps)[3]
+    return soft != trace["soft_words"] or update != trace["rounds"][-1]["U"]
+
+
+def refit_clip():
+    case = Case("refit_clip", control=1)
+    rng = case_rng(case.name)
+    tsc = 4
+    tap = 1
+    target = 32766
+
+    def second_round(samples):
+        trace = cfe_model.process_burst(samples, 0, tsc, 0, 1, case.threshold)[2]
+        value = refit_sums(trace, 1, 1)[tap][0]
+        first = trace["rounds"][1]["h1"][tap][0]
+        return abs(value - target) + (first & 1), value, trace
+
+    # find a noise draw and a level at which round 2's second-half sum of tap 1 rises smoothly
+    # through the bound, since a change of the detected symbols makes it jump elsewhere
+    start = None
+    for draw in range(40):
+        noise_seed = int(rng.integers(0, 1 << 30))
+        previous = None
+        for level in range(-17800, -17000, 25):
+            value = second_round(square_burst(tsc, level, 200, np.random.default_rng(noise_seed)))[1]
+            if previous is not None and previous[1] < target <= value and value - previous[1] < 60:
+                start = previous[0]
+                break
+            previous = (level, value)
+        if start is not None:
+            break
+    else:
+        raise RuntimeError("refit_clip: no level that brings the round-2 refitted sum smoothly to the bound")
+
+    # take the highest level below the bound
+    low = start
+    for level in range(start + 1, start + 25):
+        if second_round(square_burst(tsc, level, 200, np.random.default_rng(noise_seed)))[1] < target:
+            low = level
+    samples = square_burst(tsc, low, 200, np.random.default_rng(noise_seed))
+    score, value, trace = second_round(samples)
+
+    # move single samples a few steps at a time until the sum is exactly 32766, the first half's tap
+    # is even, so that a saturation at 32767 would move the refitted tap, and the move shows
+    positions = list(range(10, 61)) + list(range(88, 138))
+    for step in range(20000):
+        if score == 0 and last_round_moves(samples, tsc, trace, tap):
+            break
+        candidate = samples.copy()
+        n = int(rng.choice(positions))
+        c = int(rng.integers(0, 2))
+        candidate[n, c] = np.clip(candidate[n, c] + int(rng.choice([-8, -4, -2, -1, 1, 2, 4, 8])), -2048, 2047)
+        new_score, new_value, new_trace = second_round(candidate)
+        if abs(new_value - value) > 2:
+            continue
+        if new_score < score or (new_score == score and rng.random() < 0.3) or score == 0:
+            samples, score, value, trace = candidate, new_score, new_value, new_trace
+    else:
+        raise RuntimeError("refit_clip: no burst whose round-2 refitted sum is exactly 32766")
+    case.add(samples, 0, tsc, 11, note=f"GMSK full-scale square training, round-2 second-half sum of tap {tap} I is "
+             f"{value}, one below the bound, found after {step} steps")
+
+    # raise the level until the sums saturate, and negate the burst to saturate them downwards
+    def sums_of(samples):
+        trace = cfe_model.process_burst(samples, 0, tsc, 0, 1, case.threshold)[2]
+        return [value for number in range(3) for half in (0, 1) for pair in refit_sums(trace, number, half)
+                for value in pair]
+
+    for level in range(low + 25, low + 1000, 25):
+        louder = square_burst(tsc, level, 200, np.random.default_rng(noise_seed))
+        negated = np.clip(-louder, -2048, 2047)
+        highest = max(sums_of(louder))
+        lowest = min(sums_of(negated))
+        if highest > 32767 and lowest < -32768:
+            break
+    else:
+        raise RuntimeError("refit_clip: no louder burst that saturates refitted sums both ways")
+    case.add(louder, 0, tsc, 12, note=f"as burst 11 with the level {level - low} higher, largest refitted sum {highest}")
+    case.add(negated, 0, tsc, 13, note=f"burst 12 negated, smallest refitted sum {lowest}")
+    return case
+
+
 def a1_margin(root):
     directory = os.path.join(root, "a1_margin")
     os.makedirs(directory, exist_ok=True)
@@ -396,7 +568,9 @@ def a1_margin(root):
 
 def readme(root, names):
     text = f"""The case directories listed at the end are generated by `{COMMAND}`,
-run from the repository root, and are not edited by hand.
+run from the repository root, and are not edited by hand. The folders a1_trial,
+floorplan, scan, clock_report and tm2 hold bad-input tests of the project's own scripts,
+written by hand; each has its own script and makes its inputs at test time.
 
 Each of them holds one testbench case:
 
@@ -414,6 +588,10 @@ is equal to, one below and one above THRESHOLD. guard_silent and guard_loud hold
 same bursts and must give equal outputs apart from the id field.
 lane_clip holds full-scale bursts whose winner depends on the clamp of lane 0's Q residual
 error, and lane0_margin one burst that lane 0 wins with the next compare word below 64.
+offset_clip holds a burst whose halves are turned apart by 120 degrees, so that a phase
+product has no positive real part and the reported offset saturates.
+refit_clip holds a burst whose round-2 refitted tap sum is exactly 32766, and two that
+saturate refitted sums, upwards and downwards.
 a1_margin is model-only: winners.txt lists the A0 and A1 winners over an offset sweep.
 
 Cases: {', '.join(names)}
@@ -432,7 +610,7 @@ def main():
     cases = [workload(), converge(), psk_125hz()] + guard_pair() + threshold_cases()
     cases += [equal_residuals(), saturated(), psk_channel("psk_flat", burst.FLAT_CHANNEL, 70),
               psk_channel("psk_two_path", burst.TWO_PATH_CHANNEL, 80), reset_traffic(), lane_clip(),
-              lane0_margin()]
+              lane0_margin(), offset_clip(), refit_clip()]
     names = [case.name for case in cases]
     for case in cases:
         if not arguments.only or case.name in arguments.only:

@@ -1,4 +1,4 @@
-include = ["signoff/cfe.limits.toml", "signoff/cfe_power.toml"]
+include = ["signoff/cfe.limits.toml", "signoff/cfe_power.toml", "signoff/cfe.coverage.toml"]
 design = "design.json"
 
 # The flow's build folder, which a trial can change with -D flow=FOLDER
