@@ -17,6 +17,15 @@ proc report_step {label} {
     report_check_types -max_slew -max_capacitance -max_fanout
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "eco: [$net getName] has no driver"
+}
+
 # Note each cell's master and place, to find the nets that the change touches
 proc cell_states {} {
     set states [dict create]
@@ -31,6 +40,23 @@ read_spef -corner slow $build/5_route.spef
 read_spef -corner fast $build/5_route.spef
 report_step "routed, before the change"
 set before [cell_states]
+
+# Upsize the clock buffers whose register pins see more than 0.2 ns of slew at the slow corner
+# Sign-off holds clock-pin slew to 0.15 ns at the typical corner, which the slow corner's 0.2 ns leaves with room.
+set upsized 0
+set next_size [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.2} {
+        continue
+    }
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    set master [[$driver getInst] getMaster]
+    if {[dict exists $next_size [$master getName]]} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $next_size [$master getName]]]
+        incr upsized
+    }
+}
+puts "eco: $upsized clock buffers upsized for slew"
 
 # Repair slew and capacitance, setup in functional mode, then hold at both corners
 remove_fillers
