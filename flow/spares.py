@@ -148,12 +148,22 @@ while len(points) < wanted:
         rows += 1
         columns += 1
 
-# Take the grid points farthest from those already taken, so that the groups reach every part of the core
+# Take the points of a grid twice as fine that lie farthest from those already taken, so that the groups reach
+# every part of the core, the strips between the SRAMs too
+points = []
+for row in range(2 * rows):
+    for column in range(2 * columns):
+        x = core.xMin() + (2 * column + 1) * core.dx() // (4 * columns)
+        y = core.yMin() + (2 * row + 1) * core.dy() // (4 * rows)
+        if free_point(x, y):
+            points.append((x, y))
 chosen = [min(points, key=lambda point: abs(point[0] - core.xCenter()) + abs(point[1] - core.yCenter()))]
 while len(chosen) < wanted:
     chosen.append(max((point for point in points if point not in chosen),
                       key=lambda point: min((point[0] - x) ** 2 + (point[1] - y) ** 2 for x, y in chosen)))
 chosen.sort(key=lambda point: (point[1], point[0]))
+reach = max(min(math.hypot(x - cx, y - cy) for cx, cy in chosen) for x, y in points) / dbu
+log(f"spare cells: {len(chosen)} grid groups from {len(points)} free points, every free point within {reach:.1f} um of one")
 for index, (x, y) in enumerate(chosen):
     spent += add_group(f"spare_grid_{index}", GRID_GROUP, x, y)
 
