@@ -142,8 +142,7 @@ elif case == "spare_group_gone":
     remove(gates)
     note = f"{len(gates)} gates of spare_grid_40 deleted"
 elif case == "spare_share_low":
-    # Fill in the grid, then delete the gates of every odd grid group
-    fill_in_grid()
+    # Delete the gates of every odd grid group
     gates = [inst for inst in spares("spare_grid_") if int(inst.getName().split("_")[2]) % 2 == 1
              and not is_flop(inst) and not is_tie(inst)]
     remove(gates)
@@ -169,8 +168,7 @@ elif case == "grid_filled_in":
     # Put the gates of a grid group on every free grid point that the spares stage left empty
     note = f"{fill_in_grid()} grid groups of gates added on the spare grid"
 elif case == "grid_gap":
-    # Fill in the grid, then move the grid groups out of the south-west corner, 900 um east along the hub band
-    fill_in_grid()
+    # Move the grid groups out of the south-west corner, 900 um east along the hub band
     core = block.getCoreArea()
     moved = []
     for index in range(1000):

@@ -41,7 +41,6 @@ expected() {
 # Name the run whose item must not fail, so that the case's failure is its own
 baseline() {
     case $1 in
-        spare_share_low | grid_gap) echo grid_filled_in ;;
         *) echo good ;;
     esac
 }
