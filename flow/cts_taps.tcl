@@ -185,8 +185,9 @@ foreach entry $srams {
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
         lassign $candidate error net predicted distance
         set lead 1e9
+        set slew 0.0
         foreach buffered {0 1} {
-            if {$buffered && $lead < $lead_target + 0.05} {
+            if {$buffered && $lead < $lead_target + 0.05 && $slew <= 0.2} {
                 continue
             }
             if {$buffered} {
@@ -197,13 +198,17 @@ foreach entry $srams {
             }
             estimate_parasitics -placement
             set lead [expr {[lindex [port_flop_arrival $inst] 0] - [clock_arrival [get_pins [$inst getName]/A_CLK]]}]
-            puts [format "cts: %s on %s%s, %.0f um away, lead %.3f ns predicted, %.3f measured" [$inst getName] [$net getName] \
-                [expr {$buffered ? " through a buffer" : ""}] $distance $predicted $lead]
+            set slew [get_property [get_pins [$inst getName]/A_CLK] slew_max]
+            puts [format "cts: %s on %s%s, %.0f um away, lead %.3f ns predicted, %.3f measured, slew %.3f ns" [$inst getName] [$net getName] \
+                [expr {$buffered ? " through a buffer" : ""}] $distance $predicted $lead $slew]
             $iterm disconnect
             [$tap_buffer findITerm A] disconnect
-            if {abs($lead - $lead_target) < $best_error} {
+
+            # Count a slow edge at A_CLK as a miss, since sign-off allows 0.15 ns of clock-pin slew at the typical corner
+            set error [expr {abs($lead - $lead_target) + ($slew > 0.2 ? 1.0 : 0.0)}]
+            if {$error < $best_error} {
                 set best [list $net $buffered]
-                set best_error [expr {abs($lead - $lead_target)}]
+                set best_error $error
             }
         }
         if {$best_error < 0.05} {

@@ -1,6 +1,9 @@
 # Engineering change on the routed database of cfe: slew, capacitance and hold left after routing
 
-set input_db $::env(FLOW_BUILD)/5_route.odb
+# A second round starts from the first one's database with the sign-off run's parasitics (ECO_INPUT, ECO_OUTPUT, ECO_SPEF)
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+set input_db $::env(FLOW_BUILD)/$eco_input.odb
 set sdc_file constraints/cfe_flow.sdc
 set with_fast_corner 1
 set ::clock_tree_built 1
@@ -35,9 +38,14 @@ proc cell_states {} {
     return $states
 }
 
-# Time the routed wires as extracted
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
+# Time the routed wires as extracted, by the flow or by the sign-off run at each corner
+if {[info exists ::env(ECO_SPEF)]} {
+    read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
+} else {
+    read_spef -corner slow $build/5_route.spef
+    read_spef -corner fast $build/5_route.spef
+}
 report_step "routed, before the change"
 set before [cell_states]
 
@@ -64,7 +72,7 @@ global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0 -max_passes 5
+repair_timing -setup -setup_margin 0.02 -max_passes 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.03
@@ -110,4 +118,4 @@ while {[check_antennas] && $rounds < 3} {
     incr rounds
 }
 check_antennas -report_file $reports/eco_antennas.txt
-write_db $build/5_3_eco.odb
+write_db $build/$eco_output.odb

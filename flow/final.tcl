@@ -1,6 +1,7 @@
 # Metal fill and final views of cfe
 
-set input_db $::env(FLOW_BUILD)/5_3_eco.odb
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_3_eco"}]
+set input_db $::env(FLOW_BUILD)/$final_input.odb
 source flow/load.tcl
 
 # Fill Metal1 to TopMetal1 only, since TopMetal2 belongs to the chip above the block

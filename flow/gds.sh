@@ -14,6 +14,9 @@ $PYTHON_EXE $FLOW_HOME/util/generate_klayout_tech.py --template $platform/sg13g2
 export GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
 klayout -zz -rd design_name=cfe -rd in_def=$build/6_final.def \
     -rd in_files="$platform/gds/sg13g2_stdcell.gds $sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds" \
-    -rd seal_file="" -rd out_file=$build/6_final.gds -rd tech_file=$build/klayout.lyt \
+    -rd seal_file="" -rd out_file=$build/6_stream.gds -rd tech_file=$build/klayout.lyt \
     -rd layer_map=$platform/sg13g2.map \
     -r $FLOW_HOME/util/def2stream.py
+
+# Fill Activ and Metal1 to Metal5 to the kit's densities, which the router's metal fill leaves short
+$PYTHON_EXE scripts/gds_fill.py $build/6_stream.gds $build/6_final.gds
