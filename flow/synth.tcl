@@ -20,6 +20,15 @@ read_liberty -lib $sram_lib
 read_slang --keep-hierarchy --top cfe -G LANES=$lanes {*}$::env(RTL_FILES)
 hierarchy -check -top cfe
 
+# Map arrays of registers to word-wide flops before the coarse passes, without widening
+# memory_share would otherwise merge the words of an array such as the equalizer's metrics into wider ones,
+# whose flops then carry the names of other words, and the netlist no longer names its registers as the RTL does.
+yosys proc
+opt -fast
+memory -nowiden -nomap
+memory_map
+opt_clean
+
 # Run the coarse passes with the units kept apart
 synth -top cfe -run :fine
 opt -fast -full
