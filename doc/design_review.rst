@@ -65,7 +65,7 @@ the end of the table.
      - SRAM inputs need 0.893 ns of hold at the slow corner and a scan flop gives about 0.32 ns, so every input pin is 0.62 ns short, 480 to 960 delay cells in all.
      - medium
      - ``A_BM`` tied high; each SRAM's clock tapped 0.4 to 0.7 ns early; delay cells budgeted for the rest.
-     - The SRAM clock-lead plan at placement; hold at both corners after the tree (next milestone).
+     - The clock report on the routed layout puts every SRAM 0.413 to 0.655 ns ahead of its port flops at the slow corner, and hold passes at every corner and mode in sign-off, with 383 hold buffers in all, 374 after the tree and 9 after routing (runs r11 and r12).
    * - 11
      - Two 12 x 10 multipliers, 267 flops and the sine, accumulation and control logic put a lane at 2,200 to 2,800 cells, above the 2,000 planned.
      - medium

@@ -20,7 +20,7 @@ Clocks
    * - ``core_clk``
      - 7.211 ns
      - modem PLL, 512 x the symbol rate
-     - drives every core register, the twelve SRAMs and the port registers of the sample, soft-bit and report ports
+     - drives every core register, the ten SRAMs (``LANES`` + 4) and the port registers of the sample, soft-bit and report ports
    * - ``ring_clk``
      - 38.46 ns
      - 26 MHz reference oscillator

@@ -747,6 +747,22 @@ standard-cell area plus SRAM area over core area on the synthesized netlist,
 with a core of 1.8:1. The floorplan script derives the outline from the
 synthesized area and the SRAM slots from ``LANES``.
 
+.. list-table:: Outline at the frozen ``LANES`` = 6 (RTL of commit ``33800e8``, flow of commit ``a5f8541``)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cells, ABC's buffers removed
+     - 75,586 cells, 925,614 um2
+   * - SRAMs
+     - 10, 494,885 um2
+   * - Core
+     - 2196.00 x 1220.94 um, 2,681,184 um2, 1.799:1
+   * - Die, with 9.6 um east and west and 11.34 um north and south for the pins
+     - 2215.20 x 1243.62 um, 2,754,867 um2
+   * - Starting utilization
+     - 52.98%
+
 .. list-table:: SRAM rows, from the north
    :header-rows: 1
 
