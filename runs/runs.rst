@@ -3,7 +3,8 @@ Runs
 
 One row a run that decided something. Each run is named by its record (or
 its make command) and the commit of the RTL it ran on. Figures before global
-route have no overflow or DRC count.
+route have no overflow or DRC count. ``runs/signoff.csv`` holds the figures of
+the last whole sign-off run, written by ``signoff run --record`` (run r12).
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +108,40 @@ route have no overflow or DRC count.
      - n/a
      - n/a
      - 79,003 cells
+   * - r09 retiming, round 3 (``make place``)
+     - ``33800e8``
+     - detailed placement
+     - -0.09
+     - -1.66
+     -
+     - n/a
+     - n/a
+     - 80,751 cells
+   * - r10 first clock trees and routing, RTL before the retiming
+     - ``041b805`` RTL, flow of ``cc3a440`` in progress
+     - detailed route, partial sign-off
+     - -0.86 (sign-off)
+     -
+     - -0.11 (sign-off)
+     - 0
+     - 0 router markers; 30 density markers
+     - 65.2% placed
+   * - r11 whole flow and first sign-off run
+     - ``33800e8`` RTL, flow of ``687d0cd``
+     - GDS, sign-off
+     - -0.777 (sign-off)
+     - -74.6
+     - +0.021
+     - 0
+     - 0 router markers; 31 density markers
+     - 65.2% placed, 1,252,660 um2 cells
+   * - r12 second ECO round, GDS fill, full sign-off
+     - ``33800e8`` RTL, flow of ``5827eae``
+     - GDS, sign-off in both modes at three corners
+     - -0.387 (sign-off)
+     - -22.1
+     - +0.033
+     - 0
+     - 0 router markers; TM2.c alone
+     - 65.2% placed, 1,253,485 um2 cells
+
