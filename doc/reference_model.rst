@@ -167,20 +167,26 @@ Results
 
 All figures below come from one run of::
 
-    python3 model/evaluate.py
+    python3 model/evaluate.py --out build/eval6b/evaluation.json
 
-with its defaults (seed 2024, 30 bursts a point), on ``model/cfe_model.py``
-of commit 9d5a749, when the model's default was ``LANES`` = 8. The design
-has since been set to ``LANES`` = 6. Lanes 6 and 7 (+500 and +750 Hz) no
-longer exist, so bursts above about +375 Hz start the rounds further from
-the truth. The evaluation has not been run again at 6.
-The run prints every table, writes
-``build/model/evaluation.json``, and took 22 s, 34 ms a burst for the 480
-bursts that it runs through the search and the rounds. Unless stated
-otherwise the bursts use ``CONTROL`` = 0, ``THRESHOLD`` = 0x800 (the reset value), an RMS level of 450
-and a silent guard, and the offset is drawn uniformly from -1200 to +900 Hz.
+with its defaults (seed 2024, 30 bursts a point), on the model of commit
+c214ae6 (``model/cfe_model.py`` and ``model/burst.py`` with ``LANES`` = 6)
+and the ``model/evaluate.py`` committed with this text, whose winner sweep
+takes the nearest of the six lanes. ``--out`` names the JSON file
+(``build/model/evaluation.json`` when it is left out). The run prints every
+table, writes the figures and the winner, offset error, rounds and
+detected-bit errors of every burst to that file, and took 24 s, 37 ms a
+burst for the 480 bursts that it runs through the search and the rounds.
+Unless stated otherwise the bursts use ``CONTROL`` = 0, ``THRESHOLD`` =
+0x800 (the reset value), an RMS level of 450 and a silent guard, and the
+offset is drawn uniformly from -1200 to +900 Hz.
 Bits are counted over the 116 (GMSK) or 348 (8PSK) data bits of each burst.
 A soft value's sign counts as a 1 bit when it is negative.
+
+The six lanes lie at -1000 to +250 Hz in steps of 250 Hz. A burst above
+about +375 Hz therefore starts the rounds from lane 5, up to 650 Hz from its
+true offset at +900 Hz, while no burst at the bottom of the range starts
+more than 200 Hz from lane 0.
 
 Bit errors
 ~~~~~~~~~~
@@ -190,20 +196,21 @@ Random five-tap Rayleigh channels with a decaying profile, timing -1 to +1:
 ==========  ========  ======  ============  =============  ===========
 Modulation  SNR (dB)  Bursts  Round 1 bits  Detected bits  Soft signs
 ==========  ========  ======  ============  =============  ===========
-GMSK        12        30      1.03e-02      0 (of 3480)    0 (of 3480)
-GMSK        18        30      5.75e-04      0 (of 3480)    0 (of 3480)
-GMSK        24        30      0 (of 3480)   0 (of 3480)    0 (of 3480)
-GMSK        30        30      0 (of 3480)   0 (of 3480)    0 (of 3480)
-8PSK        12        30      1.82e-01      1.76e-01       1.74e-01
-8PSK        18        30      6.85e-02      4.83e-02       4.77e-02
-8PSK        24        30      6.38e-02      6.22e-02       6.24e-02
-8PSK        30        30      2.92e-02      1.99e-02       1.96e-02
+GMSK        12        30      9.20e-03      0 (of 3480)    0 (of 3480)
+GMSK        18        30      1.72e-03      0 (of 3480)    0 (of 3480)
+GMSK        24        30      4.02e-03      0 (of 3480)    0 (of 3480)
+GMSK        30        30      2.87e-04      0 (of 3480)    0 (of 3480)
+8PSK        12        30      1.75e-01      1.68e-01       1.66e-01
+8PSK        18        30      6.97e-02      5.15e-02       5.08e-02
+8PSK        24        30      8.15e-02      7.29e-02       7.39e-02
+8PSK        30        30      7.45e-02      6.53e-02       6.49e-02
 ==========  ========  ======  ============  =============  ===========
 
-GMSK is detected without error at every SNR, and the later rounds remove the
-round-1 errors at 12 and 18 dB. 8PSK still loses many bits. Most of them
-fall in bursts whose offset the search and the rounds leave more than 100 Hz
-off (see below).
+GMSK is detected without error at every SNR, and the later rounds remove
+the round-1 errors at all four SNRs. 8PSK still loses many bits, and its
+rate at 24 and 30 dB is higher than at 18 dB. Most of its errors fall in
+bursts whose offset the search and the rounds leave more than 100 Hz off
+(see below).
 
 Offset error and rounds
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,22 +221,30 @@ above:
 ==========  ======  =========  ===========  ===============  ============  =============  ================
 Modulation  Bursts  Mean (Hz)  Spread (Hz)  Median abs (Hz)  Within 50 Hz  Beyond 100 Hz  Rounds 1 / 2 / 3
 ==========  ======  =========  ===========  ===============  ============  =============  ================
-GMSK        120     +1.0       17.8         5.7              98%           0              22 / 84 / 14
-8PSK        120     +22.1      199.1        13.1             62%           38             57 / 41 / 22
+GMSK        120     +0.8       18.5         6.1              98%           0              22 / 73 / 25
+8PSK        120     -54.3      235.6        27.4             56%           47             62 / 37 / 21
 ==========  ======  =========  ===========  ===============  ============  =============  ================
 
-Every GMSK burst ends within 100 Hz, and most converge in round 2. 38 of
-the 8PSK bursts end more than 100 Hz off (24 of 30 at 12 dB, 8 at 18 dB, 5 at
-24 dB and 1 at 30 dB), and they hold 82% of the 3198 detected-bit errors.
-28 of them finish after one round, because the update measured on their
-wrongly detected symbols stays within ``THRESHOLD``. The rounds do not pull
-such a burst in, so an 8PSK burst depends on the search landing close to its
-offset.
+Every GMSK burst ends within 100 Hz, including the 33 that lane 5 wins, and
+most converge in round 2. 47 of the 8PSK bursts end more than 100 Hz off
+(23 of 30 at 12 dB, 9 at 18 dB, 8 at 24 dB and 7 at 30 dB), and they hold
+85% of the 3739 detected-bit errors. 36 of them finish after one round,
+because the update measured on their wrongly detected symbols stays within
+``THRESHOLD``. The rounds do not pull such a burst in, so an 8PSK burst
+depends on the search landing close to its offset.
 
-The GMSK spread of 17.8 Hz is set by the threshold. A second run with
-``python3 model/evaluate.py --threshold 0x200`` gives rounds of 6 / 62 / 52
-and a GMSK spread of 14.8 Hz, while 38 of the 8PSK bursts still end beyond
-100 Hz (11 of them after one round).
+Lane 5 wins 20 of these 47 bursts, and 17 of them report an offset 147 to
+589 Hz below the true one, as a burst above the top lane does. They are 12
+of the 15 bursts that end beyond 100 Hz at 24 and 30 dB and hold 470 of the
+761 and 476 of the 682 detected-bit errors there, which is why the 8PSK
+error rate stops falling above 18 dB.
+
+The GMSK spread of 18.5 Hz is set by the threshold. A second run with
+``python3 model/evaluate.py --threshold 0x200 --out build/eval6b/t/evaluation.json``
+gives GMSK rounds of 5 / 55 / 60 and a GMSK spread of 15.5 Hz, while 46 of
+the 8PSK bursts still end beyond 100 Hz. Only 12 of them finish after one
+round, so the lower threshold runs more rounds on the others without
+pulling them in.
 
 Winner compare and the A1 margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,17 +274,18 @@ Offset (Hz)  Nearest lane  A0 nearest  A1 nearest  A0 lane 4  A1 lane 4  No nois
 +100         4             5/8         7/8         5/8        7/8        8/8                   8/8
 +150         5             7/8         3/8         1/8        5/8        8/8                   8/8
 +200         5             5/8         2/8         3/8        6/8        8/8                   8/8
-+250         5             3/8         2/8         2/8        3/8        8/8                   2/8
-+300         5             6/8         4/8         0/8        2/8        8/8                   1/8
-+400         6             3/8         3/8         0/8        3/8        8/8                   0/8
-+600         6             4/8         4/8         0/8        0/8        8/8                   0/8
-+800         7             8/8         8/8         0/8        0/8        8/8                   0/8
++250         5             6/8         5/8         2/8        3/8        8/8                   2/8
++300         5             8/8         6/8         0/8        2/8        8/8                   1/8
++400         5             8/8         5/8         0/8        3/8        8/8                   0/8
++600         5             8/8         8/8         0/8        0/8        8/8                   0/8
++800         5             8/8         8/8         0/8        0/8        8/8                   0/8
 ===========  ============  ==========  ==========  =========  =========  ====================  ===================
 
 Without noise the A0 compare picks the nearest lane in every burst at every
 offset of the grid. At 25 dB the noise in the 16-sample residual often
 decides between neighbouring lanes near the middle between them (1 of 8 at
--600 Hz), and sometimes even close to a lane (4 of 8 at -50 Hz).
+-600 Hz), and sometimes even close to a lane (4 of 8 at -50 Hz). Lane 5 has
+no neighbour above it, so A0 picks it in every burst from +300 to +900 Hz.
 
 Without noise A1 makes lane 4 win every burst from -200 to +200 Hz. It
 still wins 5 and 2 of 8 at -250 and +250 Hz, where lane 3 or lane 5 matches
@@ -292,7 +308,7 @@ Channel   SNR (dB)  Bursts  Round 1 bits  Detected bits  Soft signs
 flat      20        30      3.42e-02      8.91e-03       8.91e-03
 flat      25        30      1.17e-02      3.54e-03       3.54e-03
 flat      30        30      1.05e-03      2.87e-04       2.87e-04
-two-path  20        30      6.85e-02      5.42e-02       5.42e-02
+two-path  20        30      5.95e-02      4.42e-02       4.42e-02
 two-path  25        30      2.21e-02      9.00e-03       9.00e-03
 two-path  30        30      6.03e-03      6.61e-03       6.61e-03
 ========  ========  ======  ============  =============  ==========
@@ -353,13 +369,14 @@ The model reads no guard sample, so this holds for every burst.
 Before the correction
 ~~~~~~~~~~~~~~~~~~~~~
 
-The same evaluation on the model of commit ee8f789 (with its own
-``evaluate.py`` and ``burst.py``, ``THRESHOLD`` 0x200) showed a winner compare
-close to random (the nearest lane won 0 to 5 of 8 bursts) and round-2 taps
-with a misfit of -15.9 dB against round 1's -28.6 dB. The lane residual is
-now taken sample by sample on one fixed window, the phase is rounded onto a
-129-entry table, and the refit corrects the round's taps with the remaining
-error. 8PSK on the flat channel at 30 dB went from 6.48e-02 to 2.87e-04
-detected-bit error rate, and round 2's branch error at +125 Hz from below
-round 1's in 2 of 20 bursts to 20 of 20. The GMSK offset spread went from 15.3 Hz to 17.8 Hz, because
-``THRESHOLD`` now resets to 0x800.
+The same evaluation on the model of commit ee8f789 (eight lanes, with its
+own ``evaluate.py`` and ``burst.py``, ``THRESHOLD`` 0x200) showed a winner
+compare close to random (the nearest lane won 0 to 5 of 8 bursts) and
+round-2 taps with a misfit of -15.9 dB against round 1's -28.6 dB. The lane
+residual is now taken sample by sample on one fixed window, the phase is
+rounded onto a 129-entry table, and the refit corrects the round's taps with
+the remaining error. 8PSK on the flat channel at 30 dB went from 6.48e-02 to
+2.87e-04 detected-bit error rate, and round 2's branch error at +125 Hz from
+below round 1's in 2 of 20 bursts to 20 of 20. At the same ``THRESHOLD`` of
+0x200 the GMSK offset spread is 15.5 Hz against 15.3 Hz then. It is 18.5 Hz
+in the main run, because ``THRESHOLD`` now resets to 0x800.

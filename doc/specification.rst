@@ -346,7 +346,7 @@ frequency-word units. A silent burst (*Π* = 0) gets no update. The refitted
 taps are (*h*\ :sub:`1,j` + *h*\ :sub:`2,j` + 1) >>> 1, per component. They are
 referred to the middle of the burst, as the next derotation is.
 
-The round converges when |*U*| <= ``THRESHOLD``. The accumulated correction
+The round converges when the magnitude of *U* is at most ``THRESHOLD``. The accumulated correction
 *C* (24-bit, modulo 2\ :sup:`24`) gains *U* after every round. The reported
 offset is sat_18(*F*\ :sub:`w` + *C*) with *C* taken as signed, after the last
 round's update.

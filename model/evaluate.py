@@ -134,7 +134,7 @@ def winner_sweep(rng, quiet_rng, bursts):
     summary = []
     for offset in range(-1200, 901, 50):
         counts = {"a0_lane4": 0, "a1_lane4": 0, "a0_near": 0, "a1_near": 0, "quiet_a0_near": 0, "quiet_a1_lane4": 0}
-        nearest = min(range(8), key=lambda lane: abs(cfe_model.lane_hypothesis(lane) * HERTZ_PER_UNIT - offset))
+        nearest = min(range(cfe_model.LANES), key=lambda lane: abs(cfe_model.lane_hypothesis(lane) * HERTZ_PER_UNIT - offset))
         for index in range(bursts):
             mod = index % 2
             tsc = int(rng.integers(0, 8))
