@@ -29,6 +29,7 @@ four-state:
 	bash scripts/four_state.sh
 
 include flow/flow.mk
+include flow/views.mk
 
 # Hold the placed design's constraints to the limits, as CI does
 early: $(FLOW_BUILD)/3_place.odb
@@ -45,12 +46,14 @@ power-sources: $(FLOW_BUILD)/6_final.odb scripts/power_sources.py
 # Every step runs even when one before it fails, and the target fails if any did.
 signoff: final power-sources
 	@failed=""; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/cfe || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/cfe --record || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory final-timing || failed="$$failed final-timing"; \
 	$(MAKE) --no-print-directory check-final || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
-	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory clock-report CLOCK_SPEF='build/signoff/cfe/parasitics/{corner}.spef' || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory tm2-check || failed="$$failed tm2"; \
+	$(MAKE) --no-print-directory fill-coupling || failed="$$failed fill-coupling"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

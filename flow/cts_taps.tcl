@@ -160,8 +160,10 @@ foreach entry $srams {
         if {$driver_arrival eq ""} {
             continue
         }
+        # A tap buffer takes back about 0.2 ns, so a net that leads by too much may serve through one
         set predicted [expr {$port_mean - $driver_arrival - 0.0001 * $distance}]
-        lappend candidates [list [expr {abs($predicted - $lead_target)}] $net $predicted $distance]
+        set error [expr {min(abs($predicted - $lead_target), abs($predicted - 0.2 - $lead_target))}]
+        lappend candidates [list $error $net $predicted $distance]
     }
     if {![llength $candidates]} {
         error "cts: no tree net within reach of [$inst getName]"
@@ -182,12 +184,18 @@ foreach entry $srams {
     [$tap_buffer findITerm X] connect $tap_net
     set best ""
     set best_error 1e9
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 2] {
+    # Go on past the third candidate only while the best lead stays outside the window
+    set tried 0
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 7] {
+        if {$tried >= 3 && $best_error <= 0.12} {
+            break
+        }
+        incr tried
         lassign $candidate error net predicted distance
         set lead 1e9
         set slew 0.0
         foreach buffered {0 1} {
-            if {$buffered && $lead < $lead_target + 0.05 && $slew <= 0.2} {
+            if {$buffered && $lead < $lead_target + 0.05 && $slew <= 0.15} {
                 continue
             }
             if {$buffered} {
@@ -205,7 +213,7 @@ foreach entry $srams {
             [$tap_buffer findITerm A] disconnect
 
             # Count a slow edge at A_CLK as a miss, since sign-off allows 0.15 ns of clock-pin slew at the typical corner
-            set error [expr {abs($lead - $lead_target) + ($slew > 0.2 ? 1.0 : 0.0)}]
+            set error [expr {abs($lead - $lead_target) + ($slew > 0.15 ? 1.0 : 0.0)}]
             if {$error < $best_error} {
                 set best [list $net $buffered]
                 set best_error $error
@@ -228,6 +236,82 @@ foreach entry $srams {
     lappend taken [$net getName]
 }
 estimate_parasitics -placement
+
+# Upsize the clock buffers whose register pins see over 0.12 ns of slew at the slow corner, and where the driver is
+# already the largest, give the far sinks a buffer of their own beside them
+# Sign-off holds clock-pin slew to 0.15 ns at the typical corner; routing adds about a third to the placed estimate.
+set next_size [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+set sink_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sink_buffers 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set upsized {}
+    set far [dict create]
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= 0.12} {
+            continue
+        }
+        set sink [sta::sta_to_db_pin $pin]
+        set net [$sink getNet]
+        set driver [net_driver $net]
+        set master [[[$driver getInst] getMaster] getName]
+        if {[dict exists $next_size $master]} {
+            if {[lsearch $upsized [[$driver getInst] getName]] < 0} {
+                [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $next_size $master]]
+                lappend upsized [[$driver getInst] getName]
+            }
+        } elseif {![[[$sink getInst] getMaster] isBlock]} {
+            # A buffer of its own would cost an SRAM its lead, so SRAM clock pins are only upsized for
+            dict lappend far [$net getName] $sink
+        }
+    }
+    # Group each net's far sinks within 60 um of the first one left, one buffer a group
+    dict for {net_name sinks} $far {
+        set net [$block findNet $net_name]
+        while {[llength $sinks]} {
+            lassign [[lindex $sinks 0] getInst] first
+            lassign [$first getLocation] first_x first_y
+            set group {}
+            set rest {}
+            foreach sink $sinks {
+                lassign [[$sink getInst] getLocation] x y
+                if {abs($x - $first_x) + abs($y - $first_y) <= 60000} {
+                    lappend group $sink
+                } else {
+                    lappend rest $sink
+                }
+            }
+            set sinks $rest
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                lassign [[$sink getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set buffer [odb::dbInst_create $block $sink_master "clock_sink_buffer_$sink_buffers"]
+            set branch [odb::dbNet_create $block "clock_sink_buffer_${sink_buffers}_net"]
+            $branch setSigType CLOCK
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            foreach sink $group {
+                $sink disconnect
+                $sink connect $branch
+            }
+            incr sink_buffers
+        }
+    }
+    puts "cts: clock slew pass $pass, worst register clock pin [format %.3f $worst] ns, [llength $upsized] buffers upsized, [dict size $far] nets given sink buffers"
+    if {![llength $upsized] && ![dict size $far]} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "cts: $sink_buffers clock sink buffers"
 
 # Built tree: port budgets count from the mean register arrival, so read the constraints again
 set ::clock_tree_built 1

@@ -1,8 +1,8 @@
 # Engineering change on the routed database of cfe: slew, capacitance and hold left after routing
 
-# A second round starts from the first one's database with the sign-off run's parasitics (ECO_INPUT, ECO_OUTPUT, ECO_SPEF)
-set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
-set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+# Each round reads the database and the extracted parasitics of the stage before it (ECO_INPUT, ECO_OUTPUT)
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
 set input_db $::env(FLOW_BUILD)/$eco_input.odb
 set sdc_file constraints/cfe_flow.sdc
 set with_fast_corner 1
@@ -38,23 +38,46 @@ proc cell_states {} {
     return $states
 }
 
-# Time the routed wires as extracted, by the flow or by the sign-off run at each corner
-if {[info exists ::env(ECO_SPEF)]} {
-    read_spef -corner slow $::env(ECO_SPEF)/slow_1p08V_125C.spef
-    read_spef -corner fast $::env(ECO_SPEF)/fast_1p32V_m40C.spef
-} else {
-    read_spef -corner slow $build/5_route.spef
-    read_spef -corner fast $build/5_route.spef
-}
+# Time the routed wires with the extraction corners of sign-off
+read_spef -corner slow $build/$eco_input.slow_1p08V_125C.spef
+read_spef -corner fast $build/$eco_input.fast_1p32V_m40C.spef
 report_step "routed, before the change"
+
+# Find the nets that extraction left partly annotated, to route them again
+# Extraction can miss a joint where one wire path ends on another's point, which leaves part of a net open to timing.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set partial {}
+set section ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (partially unannotated|unannotated) drivers} $line -> section]} {
+        continue
+    }
+    # Driver pins stand one space in, their unannotated loads two
+    if {$section ne "partially unannotated" || ![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} {
+            error "eco: cannot read \"$name\" from the annotation report"
+        }
+        lappend partial [[sta::sta_to_db_port $port] getNet]
+    } else {
+        lappend partial [[sta::sta_to_db_pin $pin] getNet]
+    }
+}
+puts "eco: [llength $partial] nets with partial parasitics: [lrange [lmap net $partial {$net getName}] 0 9]"
 set before [cell_states]
 
-# Upsize the clock buffers whose register pins see more than 0.2 ns of slew at the slow corner
-# Sign-off holds clock-pin slew to 0.15 ns at the typical corner, which the slow corner's 0.2 ns leaves with room.
+# Upsize the clock buffers whose register pins see more than 0.15 ns of slew at the slow corner
+# Sign-off holds clock-pin slew to 0.15 ns at the typical corner; holding the slow corner to it leaves a third in hand.
 set upsized 0
 set next_size [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
 foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= 0.2} {
+    if {[get_property $pin slew_max] <= 0.15} {
         continue
     }
     set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
@@ -94,19 +117,32 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set touched [lsort -unique $touched]
+# Reconnect a pin of each partly annotated net, so that incremental global routing lays it again
+# Spare cells and their tie nets are held from repair, so lift the hold for the reconnection.
+foreach net $partial {
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch [lindex $held 0]
+    $inst setDoNotTouch [lindex $held 1]
+}
+set touched [lsort -unique [concat $touched $partial]]
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 puts "eco: [llength $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 
 # Fill the rows again and route the touched nets
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-set route_args [list -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -or_seed 7 -verbose 1]
+set route_args [list -output_drc $reports/${eco_output}_drc.rpt -droute_end_iter 64 -or_seed 7 -verbose 1]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -117,5 +153,5 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route {*}$route_args
     incr rounds
 }
-check_antennas -report_file $reports/eco_antennas.txt
+check_antennas -report_file $reports/${eco_output}_antennas.txt
 write_db $build/$eco_output.odb

@@ -9,8 +9,10 @@ import odb
 
 from common import (BUILD, LANES, fail, log, open_design, plain_name, save, sram_role, srams)
 
-UTILIZATION = float(os.environ.get("UTILIZATION", "53")) / 100
-ASPECT = float(os.environ.get("ASPECT", "1.8"))
+# Outline frozen at RTL freeze, from the specification's outline table
+CORE_WIDTH = 2196.00
+CORE_HEIGHT = 1220.94
+UTILIZATION_RANGE = (52.0, 54.0)
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MARGIN_X = 20 * SITE_WIDTH
@@ -67,11 +69,14 @@ band_share = sum(units[name]["area_without_buffers_um2"] for name in band_units)
     sum(unit["area_without_buffers_um2"] for unit in units.values())
 log(f"cells {cells}, cell area {cell_area:.0f} um2, SRAM area {sram_area:.0f} um2, lane band share {band_share:.3f}")
 
-# Size the core for the utilization and aspect ratio
-core_area = (cell_area + sram_area) / UTILIZATION
-core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-core_height = snap(core_area / core_width, ROW_HEIGHT, up=True)
-log(f"core {core_width:.2f} x {core_height:.2f} um, utilization {100 * (cell_area + sram_area) / (core_width * core_height):.2f}%")
+# Take the frozen core, and hold the netlist's starting utilization to its range
+core_width = CORE_WIDTH
+core_height = CORE_HEIGHT
+utilization = 100 * (cell_area + sram_area) / (core_width * core_height)
+log(f"core {core_width:.2f} x {core_height:.2f} um, starting utilization {utilization:.2f}%")
+if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
+    fail(f"starting utilization {utilization:.2f}% lies outside {UTILIZATION_RANGE[0]}% to {UTILIZATION_RANGE[1]}% "
+         f"of the frozen core")
 
 # Create the die, core, rows and tracks
 die = odb.Rect(0, 0, to_dbu(core_width + 2 * MARGIN_X), to_dbu(core_height + 2 * MARGIN_Y))
@@ -227,7 +232,7 @@ log(f"placed {len(south)} south, {len(edges['west'])} west and {len(edges['east'
 
 # Record the settings for the checks
 settings = {
-    "utilization_target": UTILIZATION, "aspect_target": ASPECT, "cell_area_um2": cell_area, "sram_area_um2": sram_area,
+    "utilization_range": UTILIZATION_RANGE, "utilization": utilization, "cell_area_um2": cell_area, "sram_area_um2": sram_area,
     "cells": cells, "lane_band_share": band_share, "synthesis_buffers_removed": buffers_before - buffers_after, "lanes": LANES,
     "core": [core.xMin(), core.yMin(), core.xMax(), core.yMax()], "die": [die.xMin(), die.yMin(), die.xMax(), die.yMax()],
     "halo_pins_um": HALO_PINS, "halo_sides_um": HALO_SIDES, "south_keepout_um": SOUTH_KEEPOUT, "spine_um": SPINE,

@@ -2,8 +2,6 @@
 
 FLOW_BUILD ?= build/flow
 THREADS ?= 4
-UTILIZATION ?= 53
-ASPECT ?= 1.8
 CORE_PERIOD_NS ?= 7.211
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -13,7 +11,7 @@ STAGE_TIMEOUT ?= 3600
 # Draw the layout pictures without a display
 QT_QPA_PLATFORM ?= offscreen
 
-export FLOW_BUILD LANES THREADS PYTHON_EXE UTILIZATION ASPECT CORE_PERIOD_NS FLOW_HOME PDK_ROOT QT_QPA_PLATFORM
+export FLOW_BUILD LANES THREADS PYTHON_EXE CORE_PERIOD_NS FLOW_HOME PDK_ROOT QT_QPA_PLATFORM
 
 # Take LANES from the RTL's default, unless it is given on the command line for a trial
 RTL_LANES := $(shell sed -n 's/^ *parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' rtl/cfe.sv)
@@ -43,7 +41,7 @@ RUN_PYTHON = cd $(CURDIR) && /usr/bin/time -f "$@ %e s" -a -o $(FLOW_BUILD)/repo
 # Remove a stage's output when its recipe fails, so that a crash is never taken for a result
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route final place-image ci-flow ci-checks check-floorplan test-floorplan-check pin-order flow-clean
+.PHONY: synth floorplan place cts route eco final place-image ci-flow ci-checks check-floorplan test-floorplan-check pin-order flow-clean
 
 $(FLOW_BUILD)/reports:
 	mkdir -p $@
@@ -77,7 +75,10 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/2_2_scan.odb flow/pdn.tcl flow/load
 $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_floorplan.odb flow/global_place.tcl flow/load.tcl constraints/cfe_flow.sdc
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/3_1_global.log flow/global_place.tcl
 
-$(FLOW_BUILD)/3_2_spares.odb: $(FLOW_BUILD)/3_1_global.odb flow/spares.py flow/common.py
+$(FLOW_BUILD)/3_1_sram_edge.odb: $(FLOW_BUILD)/3_1_global.odb flow/sram_edge.py flow/common.py
+	$(RUN_PYTHON) -log $(FLOW_BUILD)/3_1_sram_edge.log flow/sram_edge.py
+
+$(FLOW_BUILD)/3_2_spares.odb: $(FLOW_BUILD)/3_1_sram_edge.odb flow/spares.py flow/common.py
 	$(RUN_PYTHON) -log $(FLOW_BUILD)/3_2_spares.log flow/spares.py
 
 $(FLOW_BUILD)/3_3_stitched.odb: $(FLOW_BUILD)/3_2_spares.odb flow/stitch.py flow/common.py
@@ -105,18 +106,34 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_1_tree.odb flow/cts_taps.tcl flow/load.
 # Routing, with more threads, since detailed routing is most of the run
 ROUTE_THREADS ?= 8
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_4_eco.odb
 
 $(FLOW_BUILD)/5_route.odb: private THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl flow/load.tcl constraints/cfe_flow.sdc
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_route.log flow/route.tcl
 
-# Extracted parasitics of the routed database, then the change for what routing left
-$(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/load.tcl
-	cd $(CURDIR) && EXTRACT_STAGE=5_route timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -threads $(THREADS) -exit -log $(FLOW_BUILD)/5_2_extract.log flow/extract.tcl
+# Extracted parasitics of a routed stage at sign-off's three corners
+.PRECIOUS: $(FLOW_BUILD)/%.slow_1p08V_125C.spef
+$(FLOW_BUILD)/%.slow_1p08V_125C.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
+	cd $(CURDIR) && EXTRACT_STAGE=$* /usr/bin/time -f "extract $* %e s" -a -o $(FLOW_BUILD)/reports/run_times.txt \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -threads $(THREADS) -exit -log $(FLOW_BUILD)/$*_extract.log flow/extract.tcl
 
+# Two rounds of change on the routed database, each timed on the round before it as extracted
 $(FLOW_BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
-	$(RUN_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.slow_1p08V_125C.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
+	ECO_INPUT=5_route ECO_OUTPUT=5_3_eco $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/5_4_eco.odb: private THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow_1p08V_125C.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
+	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_4_eco.log flow/eco.tcl
+
+# Timing of a stage in functional mode with extracted parasitics, and the skew of its worst setup paths
+$(FLOW_BUILD)/reports/%_timing.txt: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.slow_1p08V_125C.spef flow/report_stage.tcl flow/path_skew.py flow/load.tcl constraints/cfe_func.sdc
+	cd $(CURDIR) && REPORT_STAGE=$* REPORT_PARASITICS=extracted timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -threads $(THREADS) -exit \
+	  -log $(FLOW_BUILD)/$*_report.log flow/report_stage.tcl
+
+.PHONY: final-timing
+final-timing: $(FLOW_BUILD)/reports/6_final_timing.txt
 
 # Metal fill, final views and GDS
 final: $(FLOW_BUILD)/6_final.gds
@@ -124,7 +141,7 @@ final: $(FLOW_BUILD)/6_final.gds
 $(FLOW_BUILD)/fill.json: flow/fill_rules.py
 	python3 flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/fill.json flow/final.tcl flow/load.tcl
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/fill.json flow/final.tcl flow/load.tcl
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/gds.sh scripts/gds_fill.py
@@ -143,8 +160,11 @@ test-scan-shift: $(SCAN_DB) tests/cases/scan/make_bad.py tests/cases/scan/run.sh
 
 # Clock skew, insertion delay and the SRAM clock lead of the final layout, by mode and corner
 .PHONY: clock-report test-clock-report tm2-check test-tm2-check check-final
+# CLOCK_SPEF names extracted parasitics, with {corner} for the corner's name; without it, wires are estimated
+CLOCK_SPEF ?=
 clock-report: $(FLOW_BUILD)/6_final.odb scripts/clock_report.py scripts/clock_report.tcl constraints/cfe_func.sdc constraints/cfe_shift.sdc constraints/cfe_ports.sdc
-	cd $(CURDIR) && python3 scripts/clock_report.py $(FLOW_BUILD)/6_final.odb --out $(FLOW_BUILD)/reports/clock --jobs 2
+	cd $(CURDIR) && python3 scripts/clock_report.py $(FLOW_BUILD)/6_final.odb --out $(FLOW_BUILD)/reports/clock --jobs 2 \
+	  $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)')
 
 # The clock report must fail on an ideal clock and on a lead window that the SRAMs miss
 test-clock-report: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/4_cts.odb scripts/clock_report.py scripts/clock_report.tcl tests/cases/clock_report/run.sh
@@ -211,3 +231,13 @@ ci-flow: ci-checks check-floorplan test-floorplan-check
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.v $(FLOW_BUILD)/*.log $(FLOW_BUILD)/reports
+
+# Slack of the worst setup endpoints with the GDS metal fill grounded in extraction, against none
+.PHONY: fill-coupling test-fill-coupling
+fill-coupling: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_stream.gds $(FLOW_BUILD)/6_final.gds scripts/fill_coupling.py scripts/fill_coupling.tcl constraints/cfe_func.sdc constraints/cfe_ports.sdc
+	cd $(CURDIR) && timeout $(STAGE_TIMEOUT) $(PYTHON_EXE) scripts/fill_coupling.py $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_stream.gds $(FLOW_BUILD)/6_final.gds \
+	  --out $(FLOW_BUILD)/fill_coupling --jobs 2
+
+# The measurement must fail on each bad input and on a spoiled slack list
+test-fill-coupling: $(FLOW_BUILD)/fill_coupling/fill_coupling.txt scripts/fill_coupling.py tests/cases/fill_coupling/run.sh
+	cd $(CURDIR) && MEAS_BUILD=$(FLOW_BUILD)/tests PYTHON_EXE=$(PYTHON_EXE) timeout $(STAGE_TIMEOUT) sh tests/cases/fill_coupling/run.sh $(FLOW_BUILD)

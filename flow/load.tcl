@@ -20,6 +20,9 @@ if {[info exists with_fast_corner]} {
     read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 }
 
+# Keep repair off the smallest buffer: chains of it built the slowest paths of run r12, 0.4 to 0.6 ns a stage
+set_dont_use sg13g2_buf_1
+
 # Wire parasitics from the platform's correlation, and the signal layers
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -17,7 +17,8 @@ switch $parasitics {
         estimate_parasitics -global_routing
     }
     extracted {
-        extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+        read_spef -corner slow $build/$stage.slow_1p08V_125C.spef
+        read_spef -corner fast $build/$stage.fast_1p32V_m40C.spef
     }
 }
 
@@ -33,5 +34,7 @@ report_clock_skew > $reports/${stage}_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format summary > $reports/${stage}_setup_summary.txt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -format full_clock_expanded > $reports/${stage}_setup_paths.txt
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format full_clock_expanded > $reports/${stage}_setup_100.txt
 report_checks -path_delay min -group_path_count 30 -endpoint_path_count 1 -format summary > $reports/${stage}_hold_summary.txt
 puts [exec cat $out $reports/${stage}_skew.txt]
+puts [exec python3 flow/path_skew.py $reports/${stage}_setup_100.txt]

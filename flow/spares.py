@@ -20,7 +20,7 @@ GRID_GROUP = [("sg13g2_mux2_1", 2), ("sg13g2_xor2_1", 1), ("sg13g2_nor2_1", 2), 
               ("sg13g2_inv_1", 2), ("sg13g2_a21oi_1", 1), ("core_clk", 1)]
 SPARE_FLOP = "sg13g2_sdfrbpq_1"
 
-tech, design = open_design(f"{BUILD}/3_1_global.odb")
+tech, design = open_design(f"{BUILD}/3_1_sram_edge.odb")
 block = design.getBlock()
 db = tech.getDB()
 dbu = block.getDbUnitsPerMicron()

@@ -11,15 +11,16 @@ import numpy
 import odb
 from openroad import Design, Tech
 
-UTILIZATION = float(os.environ.get("UTILIZATION", "53")) / 100
-ASPECT = float(os.environ.get("ASPECT", "1.8"))
+UTILIZATION_RANGE = (0.52, 0.54)
+ASPECT = 1.8
+CORE_UM = (2196.00, 1220.94)
+DIE_UM = (2215.20, 1243.62)
 if not os.environ.get("LANES", "").isdigit():
     print("FAIL LANES is not set; run the check through make, which reads it from rtl/cfe.sv")
     sys.exit(1)
 LANES = int(os.environ["LANES"])
 
 # The outline is rounded to whole rows (3.78 um) and sites (0.48 um), about 0.3% of a side at this size
-UTILIZATION_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.01
 
 # Scan, spares, ties and repair add about 8 points before the tree, and the clock tree and timing repair need room below 70%
@@ -112,8 +113,11 @@ print(f"checking {database} against {settings_file} and {order_file} at LANES = 
 check("LANES", settings.get("lanes") == LANES, f"floorplan made for LANES = {settings.get('lanes')}, checked for {LANES}")
 core_area = um(core.dx()) * um(core.dy())
 synthesized = (settings["cell_area_um2"] + settings["sram_area_um2"]) / core_area
-check("utilization", abs(synthesized - UTILIZATION) <= UTILIZATION_TOLERANCE,
-      f"synthesized cells and SRAMs fill {100 * synthesized:.2f}% of the core, target {100 * UTILIZATION:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.1f}")
+check("utilization", UTILIZATION_RANGE[0] <= synthesized <= UTILIZATION_RANGE[1],
+      f"synthesized cells and SRAMs fill {100 * synthesized:.2f}% of the core, range {100 * UTILIZATION_RANGE[0]:.0f}% to {100 * UTILIZATION_RANGE[1]:.0f}%")
+check("outline", (round(um(core.dx()), 2), round(um(core.dy()), 2)) == CORE_UM and (round(um(die.dx()), 2), round(um(die.dy()), 2)) == DIE_UM,
+      f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um, die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, "
+      f"frozen core {CORE_UM[0]:.2f} x {CORE_UM[1]:.2f} um and die {DIE_UM[0]:.2f} x {DIE_UM[1]:.2f} um")
 aspect = core.dx() / core.dy()
 check("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
       f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um, {aspect:.3f}:1, target {ASPECT}:1 +/- {ASPECT_TOLERANCE}")

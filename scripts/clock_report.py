@@ -12,6 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
+SPEF_CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 CLOCKS = ("core_clk", "ring_clk")
 SIGNOFF_CORNER = "slow"
 SESSION_KEYS = {"parasitics", "worst_clock_pin_slew", "worst_clock_pin_slew_pin", "clocks", "srams", "problems"}
@@ -22,7 +23,8 @@ SRAM_KEYS = {"name", "clock", "arrival", "port_flops", "port_flop_mean", "lead",
 
 parser = argparse.ArgumentParser(description="Insertion delay, skew and SRAM clock lead of every clock, mode and corner")
 parser.add_argument("database", nargs="?", default="build/flow/6_final.odb")
-parser.add_argument("--spef", default="", help="read this SPEF in place of estimated parasitics")
+parser.add_argument("--spef", default="", help="read this SPEF in place of estimated parasitics; {corner} stands for "
+                    "the corner's name as the SPEF files carry it (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C)")
 parser.add_argument("--out", default="build/clock_report", help="folder for clock_report.txt, clock_report.json and the logs")
 parser.add_argument("--lead-window", nargs=2, type=float, default=[0.4, 0.7], metavar=("LOW", "HIGH"),
                     help="SRAM clock lead allowed at the slow corner, in ns")
@@ -52,7 +54,8 @@ openroad = os.environ.get("OPENROAD", "openroad")
 low, high = args.lead_window
 
 # Check the inputs
-missing = [path for path in [database, spef] + [f"constraints/cfe_{mode}.sdc" for mode in MODES] if path and not os.path.isfile(path)]
+spefs = {corner: spef.replace("{corner}", SPEF_CORNERS[corner]) for corner in CORNERS} if spef else {corner: "" for corner in CORNERS}
+missing = [path for path in [database, *spefs.values()] + [f"constraints/cfe_{mode}.sdc" for mode in MODES] if path and not os.path.isfile(path)]
 for path in missing:
     fail(f"cannot read {path}")
 expected_srams = args.srams
@@ -76,7 +79,7 @@ def run_session(mode, corner):
     if os.path.exists(result):
         os.remove(result)
     env = dict(os.environ, CLOCK_REPORT_DB=database, CLOCK_REPORT_MODE=mode, CLOCK_REPORT_CORNER=corner,
-               CLOCK_REPORT_SPEF=spef, CLOCK_REPORT_JSON=result)
+               CLOCK_REPORT_SPEF=spefs[corner], CLOCK_REPORT_JSON=result)
     print(f"clock_report: {mode} mode, {corner} corner started", flush=True)
     with open(log, "w") as handle:
         try:
