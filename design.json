@@ -40,7 +40,8 @@
       "+test=reset_ring +seed=11",
       "+test=reset_sweep +seed=13",
       "+test=review",
-      "+test=reset_search +seed=17"
+      "+test=reset_search +seed=17",
+      "+test=reset_transfer +seed=19"
     ]
   },
   "spec": "doc/specification.rst",
