@@ -11,6 +11,7 @@ source flow/load.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
+hold_sram_edge_nets 1
 
 proc report_step {label} {
     puts "eco: $label"
@@ -139,7 +140,8 @@ foreach net $touched {
 puts "eco: [llength $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 
-# Fill the rows again and route the touched nets
+# Fill the rows again and route the touched nets, with the SRAM edge nets open to antenna diodes
+hold_sram_edge_nets 0
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set route_args [list -output_drc $reports/${eco_output}_drc.rpt -droute_end_iter 64 -or_seed 7 -verbose 1]

@@ -30,3 +30,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 if {[info exists sdc_file]} {
     read_sdc $sdc_file
 }
+
+# Hold or free the short nets from the SRAM edge buffers to the SRAM pins
+# Held, timing repair leaves the buffers in place; free, diodes can join the nets.
+proc hold_sram_edge_nets {held} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match "sram_edge_*" [$net getName]]} {
+            $net setDoNotTouch $held
+        }
+    }
+}

@@ -18,6 +18,7 @@ proc report_step {label start} {
 
 # Guard the SRAM pins with diodes, since the SRAM's abstract carries no antenna areas for the router's check
 # One diode sits beside each SRAM input, and one beside each gate input that an SRAM output drives.
+hold_sram_edge_nets 0
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -70,6 +71,7 @@ write_db $build/5_1_grt.odb
 
 # Repair at global route, setup in functional mode first, then hold at both corners
 set start [clock seconds]
+hold_sram_edge_nets 1
 global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -85,6 +87,7 @@ report_step "repair at global route" $start
 
 # Repair antennas on the global routes
 set start [clock seconds]
+hold_sram_edge_nets 0
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 report_step "antenna repair" $start
