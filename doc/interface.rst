@@ -304,3 +304,43 @@ With ``test_mode`` and ``scan_en`` high, each of the nine chains shifts from
 to 7 on ``core_clk`` and chain 8 on ``ring_clk``, at up to 25 MHz.
 ``scan_out`` is 0 in the RTL, and the chains are stitched during
 implementation.
+
+Respin A1
+---------
+
+Respin A1 is a metal-only ECO of A0 with two changes, which *Manosque-CFE
+specification*, section *Respin A1*, defines. A0 ships without A1, because
+the margin on lane 4's compare word waits for the handset maker's drive-test
+approval and the sticky flag was requested after the RTL freeze. The margin
+changes only which lane wins some bursts, so the ports are those of A0. The
+flag changes ``STATUS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x03
+     - ``STATUS``
+     - read, write of bit 15
+     - 0
+     - 3:0 winner, 5:4 rounds, 6 above threshold, 7 modulation, 13:8 burst id, 14 ``NEW``, 15 sticky flag, 31:16 read 0
+
+The sticky flag is set when a snapshot loads with rounds = 3 and bit 6 set,
+and stays set until you write ``STATUS`` with bit 15 = 1. A write changes
+only the flag, and a write with bit 15 = 0 changes nothing. A read leaves the
+flag as it is, unlike ``NEW``. In A0 the bit reads 0 and a write of
+``STATUS`` changes nothing.
+
+Requests that meet on the flag have these outcomes:
+
+* A set and a clearing write in the same ``ring_clk`` cycle leave the flag
+  set, so that no event is lost. Read ``STATUS`` after the clear if you need
+  to know whether a later burst set it again.
+* A read of ``STATUS`` in the cycle in which a snapshot sets the flag
+  returns the value from before the load, flag included, as for ``NEW``.
+* A ring reset alone clears the flag, like the other ring registers.
+* A core reset alone leaves the flag unchanged.

@@ -842,16 +842,86 @@ clock leaves of both clocks and sit on the scan chains.
 Respin A1
 ---------
 
-A1 is a metal-only change on the A0 database, each change within 30 gates.
+Respin A1 is a metal-only ECO on A0's final database. It makes two changes,
+each within 30 gates, from the spare cells placed beside the units that they
+touch. A0 ships without A1, because the margin waits for the handset maker's
+drive-test approval and the flag was requested after the RTL freeze. Both
+respins must pass sign-off all the same.
 
-* The winner compare takes each lane's compare word from a register beside
-  the compare. The path from lane 4's register keeps at least 1.5 ns of setup
-  slack at the slow corner, so the saturating subtraction fits in it.
-* ``STATUS`` bit 15 is reserved and reads 0. The sticky flag goes there: set
-  by a snapshot with three rounds run and bit 6 set, cleared by writing 1 to
-  it. The snapshot already carries both facts, so the change is in the ring
-  domain.
-* The two spare groups hold the cells that both changes need.
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Unit
+     - Spare group
+   * - Margin on lane 4's compare word
+     - ``cfe_winner``
+     - ``spare_compare``
+   * - Sticky flag in ``STATUS`` bit 15
+     - ``cfe_ring``
+     - ``spare_ring``
+
+Margin
+~~~~~~
+
+The margin is the subtraction of section *Winner compare*, made on the
+16-bit word *w* that lane 4's compare register holds after the clamp:
+
+* reduced *w*\ :sub:`4` = 0 if *w*\ :sub:`4`\ [15:12] = 0, otherwise
+  {*w*\ :sub:`4`\ [15:12] - 1, *w*\ :sub:`4`\ [11:0]}
+
+The register's output feeds the scan mux directly, and that path keeps at
+least 1.5 ns of setup slack at the slow corner, so the subtraction fits in
+it. The other lanes' words are unchanged. The lane with the lowest residual
+always has the word 0, so lane 4 wins exactly when its reduced word is 0, by
+the tie order where another lane also has 0. That is the case for every A0
+word up to 0x1000, and 0x1001 leaves the win to the lowest lane.
+
+Sticky flag
+~~~~~~~~~~~
+
+``STATUS`` bit 15, reserved in A0, holds a flag that records a burst that
+ran three rounds and still ended above the threshold. It is set when a
+snapshot loads into ``STATUS`` and ``OFFSET`` with rounds = 3 and bit 6 set,
+and cleared by a ring write to ``STATUS`` with bit 15 = 1. The snapshot
+already carries both facts, so the change lies in the ring domain alone. The
+flag is a ring register, reset by the ring domain's synchronized reset. Its
+flop is a ring-clock spare flop of ``spare_ring``, on the ring's scan chain.
+It loads under the snapshot's load, so it is part of the snapshot crossing.
+The outcomes at the ports are given in *Manosque-CFE interface*, section
+*Respin A1*.
+
+Note that bit 6 can be set only after the third round, because rounds stop
+early only when the update is not above the threshold. The rounds term of
+the set condition therefore never decides the flag on its own.
+
+Verification
+~~~~~~~~~~~~
+
+A0's RTL, bench and flow stay as they are. A1's changes to the RTL and the
+bench are patches in ``eco/``, and ``make a1-source`` applies them to a copy
+in ``build/a1``, stopping if a patch does not apply. The bench then runs as
+for A0, with A1's expectations where the margin changes an outcome, and with
+two runs of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``a1_margin``
+     - lane 4 words of 0x0FFF, 0x1000 and 0x1001 against a lowest lane's 0,
+       a tie at 0x1000 against lane 3, and the saturating ties of
+       ``psk_flat``
+   * - ``a1_flag``
+     - third-round updates one below, equal to and one above ``THRESHOLD``,
+       bursts of one and two rounds, writes with bit 15 low and high, a core
+       reset and a ring reset with a read in the first cycle after each, and
+       a clear one ring cycle before, in the same cycle as and one cycle
+       after a set
+
+``make a1-test`` runs the sign-off command on the copy (bench, mutants and
+coverage), as ``make test`` does for A0.
 
 Known weaknesses
 ----------------

@@ -442,6 +442,11 @@ def pack_soft(values):
 
 # Burst
 
+def sticky_set(report):
+    """Whether the snapshot of this report sets the A1 sticky flag, STATUS bit 15."""
+    return (report >> 4) & 3 == 3 and bool((report >> 6) & 1)
+
+
 def report_word(offset, burst_id, mod, above, rounds, winner):
     return (((offset & 0x3FFFF) << 14) | ((burst_id & 0x3F) << 8) | ((mod & 1) << 7)
             | ((1 if above else 0) << 6) | ((rounds & 3) << 4) | (winner & 0xF))
@@ -540,6 +545,8 @@ def process_burst(samples, mod, tsc, burst_id, force_rounds, threshold, lanes=LA
     trace["offset"] = offset
     trace["report"] = report
     trace["soft_words"] = soft_words
+    if a1:
+        trace["sticky_set"] = sticky_set(report)
     return soft_words, report, trace
 
 
@@ -600,7 +607,7 @@ def main():
     parser.add_argument("--trace", metavar="CASE_DIR", required=True, help="case directory")
     parser.add_argument("--burst", type=int, default=0, help="burst index in stimulus order")
     parser.add_argument("--out", required=True, help="JSON file to write")
-    parser.add_argument("--a1", action="store_true", help="apply the Respin A1 margin")
+    parser.add_argument("--a1", action="store_true", help="apply the Respin A1 margin and report the sticky flag")
     arguments = parser.parse_args()
 
     case = load_case(arguments.trace)
@@ -614,6 +621,8 @@ def main():
         json.dump(trace, handle, indent=1)
     print(f"cfe_model: winner {trace['winner']}, rounds {len(trace['rounds'])}, report {report:08x}, "
           f"{len(soft)} soft words, trace in {arguments.out}")
+    if arguments.a1:
+        print(f"cfe_model: A1 sticky flag {'set' if trace['sticky_set'] else 'not set'} by this snapshot")
     return 0
 
 

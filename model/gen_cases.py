@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import shutil
 import sys
 import zlib
 
@@ -34,11 +35,12 @@ def junk_samples(rng, count, level=300):
 
 
 class Case:
-    def __init__(self, name, control=0, threshold=DEFAULT_THRESHOLD, lanes=cfe_model.LANES):
+    def __init__(self, name, control=0, threshold=DEFAULT_THRESHOLD, lanes=cfe_model.LANES, a1=False):
         self.name = name
         self.control = control
         self.threshold = threshold
         self.lanes = lanes
+        self.a1 = a1
         self.bursts = []
 
     def add(self, samples, mod, tsc, burst_id, before=(), after=(), note=""):
@@ -49,7 +51,7 @@ class Case:
         results = []
         for item in self.bursts:
             results.append(cfe_model.process_burst(item["samples"], item["mod"], item["tsc"], item["id"],
-                                                   self.control & 1, self.threshold, self.lanes))
+                                                   self.control & 1, self.threshold, self.lanes, self.a1))
         return results
 
     def write(self, root):
@@ -546,6 +548,96 @@ def refit_clip():
     return case
 
 
+# Respin A1 cases
+
+A1_BOUNDARY = 0x1000
+
+
+def a1_words(samples, mod, tsc):
+    """A0 compare words of every lane, from the vectorized fit."""
+    residuals, lane4_energy = lane_residuals(samples, mod, tsc)
+    return cfe_model.compare_words(residuals, lane4_energy)
+
+
+def walk_to_word(rng, samples, mod, tsc, lowest, target):
+    """Move training-window samples one or two steps at a time until lane 4's A0 word is the target."""
+    words = a1_words(samples, mod, tsc)
+    for step in range(20000):
+        if words[4] == target and words[lowest] == 0:
+            break
+        candidate = samples.copy()
+        n = int(rng.integers(cfe_model.ENERGY_START, cfe_model.ENERGY_START + 16))
+        c = int(rng.integers(0, 2))
+        candidate[n, c] = np.clip(candidate[n, c] + int(rng.choice([-2, -1, 1, 2])), -2048, 2047)
+        moved = a1_words(candidate, mod, tsc)
+        if moved[lowest] != 0:
+            continue
+        if abs(moved[4] - target) <= abs(words[4] - target) or rng.random() < 0.2:
+            samples, words = candidate, moved
+    else:
+        raise RuntimeError(f"a1_boundary: lane 4's word did not reach 0x{target:04x}")
+
+    # confirm with the model itself
+    fits, _, _, model_words, _ = cfe_model.search(samples[:, 0], samples[:, 1], mod, tsc)
+    if model_words != words:
+        raise RuntimeError(f"a1_boundary: screen words {words} differ from the model's {model_words}")
+    return samples, words, step
+
+
+def a1_boundary():
+    case = Case("a1_boundary", control=0, a1=True)
+    rng = case_rng(case.name)
+    sides = ((5, 0, (200.0, 280.0), ((0x0FFF, "just inside"), (A1_BOUNDARY, "on the boundary, a tie at 0"),
+                                     (0x1001, "just outside"))),
+             (3, 1, (-280.0, -200.0), ((A1_BOUNDARY, "on the boundary, a tie at 0"),)))
+    burst_id = 1
+    for lowest, mod, span, targets in sides:
+        for draws in range(2000):
+            samples, mod, tsc, note = random_burst(rng, mod=mod, offset=float(rng.uniform(*span)), snr=30.0, timing=0,
+                                                   rms=1200.0, channel=burst.fixed_channel([1.0, 0.2, 0.0, 0.0, 0.0], rng))
+            words = a1_words(samples, mod, tsc)
+            if words[lowest] == 0 and abs(words[4] - A1_BOUNDARY) < 400:
+                break
+        else:
+            raise RuntimeError(f"a1_boundary: no burst near the margin with lane {lowest} lowest")
+        for target, place in targets:
+            moved, words, steps = walk_to_word(rng, samples, mod, tsc, lowest, target)
+            case.add(moved, mod, tsc, burst_id, note=f"{note}, lane 4 word 0x{words[4]:04x} against lane {lowest}'s 0, "
+                     f"{place} ({steps} steps)")
+            burst_id += 1
+    return case
+
+
+def a1_flag_cases():
+    rng = case_rng("a1_flag")
+    for draws in range(2000):
+        samples, mod, tsc, note = random_burst(rng, mod=0, snr=22.0)
+        trace = cfe_model.process_burst(samples, mod, tsc, 0, 1, 0, a1=True)[2]
+        updates = [abs(r["U"]) for r in trace["rounds"]]
+        if 200 <= updates[2] <= 4000 and min(updates[:2]) > updates[2] + 1:
+            break
+    else:
+        raise RuntimeError("a1_flag: no burst whose third-round update is below the first two")
+    update = updates[2]
+    cases = []
+    for name, threshold, relation in (("a1_flag_below", update + 1, "one below"),
+                                      ("a1_flag_equal", update, "equal to"),
+                                      ("a1_flag_above", update - 1, "one above")):
+        case = Case(name, control=0, threshold=threshold, a1=True)
+        case.add(samples, mod, tsc, 61, note=f"{note}, round-1 to 3 |U| {updates}, round-3 |U| {relation} the threshold")
+        cases.append(case)
+    return cases
+
+
+def a1_variant(case):
+    """The case with A1 expectations, or None where the margin changes none of its outputs."""
+    variant = Case("a1_" + case.name, case.control, case.threshold, case.lanes, a1=True)
+    variant.bursts = case.bursts
+    a0 = [(words, report) for words, report, _ in case.run()]
+    a1 = [(words, report) for words, report, _ in variant.run()]
+    return variant if a0 != a1 else None
+
+
 def a1_margin(root):
     directory = os.path.join(root, "a1_margin")
     os.makedirs(directory, exist_ok=True)
@@ -568,7 +660,7 @@ def a1_margin(root):
 
 def readme(root, names):
     text = f"""The case directories listed at the end are generated by `{COMMAND}`,
-run from the repository root, and are not edited by hand. The folders a1_trial,
+run from the repository root, and are not edited by hand. The folders a1_trial, a1_source,
 floorplan, scan, clock_report and tm2 hold bad-input tests of the project's own scripts,
 written by hand; each has its own script and makes its inputs at test time.
 
@@ -594,6 +686,16 @@ refit_clip holds a burst whose round-2 refitted tap sum is exactly 32766, and tw
 saturate refitted sums, upwards and downwards.
 a1_margin is model-only: winners.txt lists the A0 and A1 winners over an offset sweep.
 
+The a1_ cases hold Respin A1's expectations, with the margin on lane 4's compare word.
+a1_boundary holds bursts whose lane 4 word is 0x0FFF, 0x1000 and 0x1001 against lane 5
+at 0, so that the reduced word saturates at 0, is exactly 0 and is 1: lane 4 wins the
+first two by the tie order and loses the third. A fourth, 8PSK, ties at 0x1000 against
+lane 3. a1_flag_below, a1_flag_equal and a1_flag_above hold one burst of three rounds
+whose round-3 update is one below, equal to and one above THRESHOLD, so that only the
+last sets the sticky flag.
+a1_NAME holds case NAME with A1 expectations, written only where the margin changes an
+output; the A1 testbench takes it in place of NAME.
+
 Cases: {', '.join(names)}
 """
     with open(os.path.join(root, "README.txt"), "w") as handle:
@@ -617,7 +719,21 @@ def main():
             case.write(root)
     if not arguments.only or "a1_margin" in arguments.only:
         a1_margin(root)
-    readme(root, names + ["a1_margin"])
+
+    # Write A1's own cases, and A1 expectations where the margin changes a case
+    a1_cases = [a1_boundary()] + a1_flag_cases()
+    for case in cases:
+        variant = a1_variant(case)
+        stale = os.path.join(root, "a1_" + case.name)
+        if variant is not None:
+            a1_cases.append(variant)
+        elif os.path.isdir(stale) and (not arguments.only or case.name in arguments.only):
+            print(f"gen_cases: removing a1_{case.name}, since the margin no longer changes {case.name}")
+            shutil.rmtree(stale)
+    for case in a1_cases:
+        if not arguments.only or case.name in arguments.only or case.name[3:] in arguments.only:
+            case.write(root)
+    readme(root, names + ["a1_margin"] + [case.name for case in a1_cases])
     return 0
 
 
