@@ -121,11 +121,11 @@ $(FLOW_BUILD)/%.slow_1p08V_125C.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
 # Two rounds of change on the routed database, each timed on the round before it as extracted
 $(FLOW_BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.slow_1p08V_125C.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
-	ECO_INPUT=5_route ECO_OUTPUT=5_3_eco $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+	export ECO_INPUT=5_route ECO_OUTPUT=5_3_eco; $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/5_4_eco.odb: private THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow_1p08V_125C.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
-	ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_4_eco.log flow/eco.tcl
+	export ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco; $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_4_eco.log flow/eco.tcl
 
 # Timing of a stage in functional mode with extracted parasitics, and the skew of its worst setup paths
 $(FLOW_BUILD)/reports/%_timing.txt: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.slow_1p08V_125C.spef flow/report_stage.tcl flow/path_skew.py flow/load.tcl constraints/cfe_func.sdc
