@@ -31,6 +31,7 @@ four-state:
 include flow/flow.mk
 include flow/views.mk
 include eco/a1.mk
+include eco/a1_layout.mk
 
 # Hold the placed design's constraints to the limits, as CI does
 early: $(FLOW_BUILD)/3_place.odb
