@@ -73,6 +73,49 @@ foreach line [split $annotation "\n"] {
 puts "eco: [llength $partial] nets with partial parasitics: [lrange [lmap net $partial {$net getName}] 0 9]"
 set before [cell_states]
 
+# Give every spare cell on a partly annotated tie net a tie cell of its own
+# The router joins such a net's branches in the middle of another branch's segment, where extraction sees no
+# joint; a tie beside each cell leaves only short nets. Other partly annotated nets are routed again as they are.
+set split_ties 0
+set rerouted {}
+foreach net $partial {
+    set driver [net_driver $net]
+    set tie_master [[$driver getInst] getMaster]
+    if {![string match sg13g2_tie* [$tie_master getName]]} {
+        lappend rerouted $net
+        continue
+    }
+    $net setDoNotTouch 0
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            dict lappend loads [[$iterm getInst] getName] $iterm
+        }
+    }
+    foreach inst_name [lrange [dict keys $loads] 1 end] {
+        set inst [$block findInst $inst_name]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set tie [odb::dbInst_create $block $tie_master "[$net getName]_split_$split_ties"]
+        set branch [odb::dbNet_create $block "[$net getName]_split_${split_ties}_net"]
+        lassign [$inst getLocation] x y
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        [$tie findITerm [[$driver getMTerm] getName]] connect $branch
+        foreach iterm [dict get $loads $inst_name] {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $inst setDoNotTouch $held
+        $tie setDoNotTouch 1
+        $branch setDoNotTouch 1
+        incr split_ties
+    }
+    $net setDoNotTouch 1
+    lappend rerouted $net
+}
+puts "eco: $split_ties tie cells added on partly annotated tie nets"
+
 # Upsize the clock buffers whose register pins see more than 0.15 ns of slew at the slow corner
 # Sign-off holds clock-pin slew to 0.15 ns at the typical corner; holding the slow corner to it leaves a third in hand.
 set upsized 0
@@ -100,7 +143,29 @@ repair_timing -setup -setup_margin 0.02 -max_passes 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.03
-detailed_placement
+
+# Legalize with the unchanged cells locked, so that only new and resized cells move and few nets lose their wires
+# Run r14's first round moved neighbours for 230 resized cells, and 3,215 rerouted nets took 0.7 ns back.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+if {[catch {detailed_placement} message]} {
+    puts "eco: legalization with [llength $locked] cells locked failed ($message), so every cell may move"
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take the wires off every net of a new, resized or moved cell, so that the router lays them again
@@ -120,7 +185,7 @@ foreach inst [$block getInsts] {
 }
 # Reconnect a pin of each partly annotated net, so that incremental global routing lays it again
 # Spare cells and their tie nets are held from repair, so lift the hold for the reconnection.
-foreach net $partial {
+foreach net $rerouted {
     set iterm [lindex [$net getITerms] 0]
     set inst [$iterm getInst]
     set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]

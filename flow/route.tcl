@@ -40,11 +40,26 @@ foreach inst [$block getInsts] {
             continue
         }
         if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [$box xMin] [expr {[$sram_box yMin] - 10000}]
+            # Put the diode beside the net's driver, the edge buffer outside the pin halo
+            set location ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set location [[$other getInst] getLocation]
+                }
+            }
+            if {$location eq ""} {
+                set box [$iterm getBBox]
+                set location [list [$box xMin] [expr {[$sram_box yMin] - 10000}]]
+            }
+            add_diode $net {*}$location
         } elseif {[$iterm isOutputSignal]} {
+            # A read register beside the pin needs no diode; one placed for it was legalized up to 150 um away in
+            # run r14 and put the read output over its load limit
+            set box [$iterm getBBox]
             foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [$load getInst] ne $inst} {
+                lassign [[$load getInst] getLocation] load_x load_y
+                set reach [expr {(abs($load_x - [$box xMin]) + abs($load_y - [$box yMin])) / 1000.0}]
+                if {[$load isInputSignal] && [$load getInst] ne $inst && $reach > 100} {
                     set location [[$load getInst] getLocation]
                     add_diode $net [lindex $location 0] [lindex $location 1]
                 }

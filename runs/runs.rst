@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Each run is named by its record (or
 its make command) and the commit of the RTL it ran on. Figures before global
 route have no overflow or DRC count. ``runs/signoff.csv`` holds the figures of
-the last whole sign-off run, written by ``signoff run --record`` (run r12).
+the last whole sign-off run, written by ``signoff run --record`` (run r14).
 
 .. list-table::
    :header-rows: 1
@@ -144,4 +144,22 @@ the last whole sign-off run, written by ``signoff run --record`` (run r12).
      - 0
      - 0 router markers; TM2.c alone
      - 65.2% placed, 1,253,485 um2 cells
+   * - r13 SRAM pin edges, clock slew at the tree, two stopped ``make signoff`` starts
+     - ``33800e8`` RTL, flow of ``518afce`` and ``10d0b0b``
+     - clock trees; a truncated routing to repair at global route
+     - -0.10 placed; -0.036 at global route
+     -
+     - +0.05 at global route
+     - 0
+     -
+     - 64% placed
+   * - r14 ``make signoff`` with scripted ECO rounds, resumed at the first round after ``33cc2ab``
+     - ``33800e8`` RTL, flow of ``33cc2ab``
+     - GDS, sign-off in both modes at three corners, own checks
+     - -0.673 (sign-off; flow -0.67)
+     - -44.0
+     - +0.032
+     - 0
+     - 0 router markers, DRC clean
+     - 66.3% placed, 1,292,710 um2 cells
 

@@ -1,15 +1,15 @@
 name,figure,value
 cfe,bench_burst_cycles,11127
-cfe,cell_area_um2,1.25349e+06
-cfe,core_area_um2,2.68177e+06
-cfe,die_area_um2,2.75546e+06
-cfe,excepted_endpoints,2798
+cfe,cell_area_um2,1.29271e+06
+cfe,core_area_um2,2.68118e+06
+cfe,die_area_um2,2.75487e+06
+cfe,excepted_endpoints,2754
 cfe,exceptions,10
-cfe,hold_slack_ns,0.032686
+cfe,hold_slack_ns,0.031558
 cfe,max_delays_ns,47.211
 cfe,period_ns,7.211
-cfe,power_mw,60.262
-cfe,setup_slack_ns,-0.387005
-cfe,synth_cells,80270
-cfe,timed_endpoints,30745
-cfe,wire_length_um,4.66213e+06
+cfe,power_mw,61.0268
+cfe,setup_slack_ns,-0.672882
+cfe,synth_cells,80179
+cfe,timed_endpoints,30663
+cfe,wire_length_um,5.00718e+06
