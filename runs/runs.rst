@@ -162,4 +162,12 @@ the last whole sign-off run, written by ``signoff run --record`` (run r14).
      - 0
      - 0 router markers, DRC clean
      - 66.3% placed, 1,292,710 um2 cells
-
+   * - r15 Respin A1 mapped onto r14's final database
+     - A1 patches of ``998908b``, flow of ``e18c68d``
+     - A1 GDS, gate count, GDS compare, spare note
+     -
+     -
+     -
+     -
+     - 0 router markers
+     - no cell added, moved or removed
