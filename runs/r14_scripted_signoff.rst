@@ -147,8 +147,10 @@ Fixes written after this run
   cell of its own. Run as a third round on r14's first-round database, it
   added 20 tie cells, and its extraction left no net partly annotated.
 * ``flow/eco.tcl`` legalizes with the unchanged cells locked. On r14's
-  routed database the first round then routed 674 nets again in place of
-  3,215.
+  routed database the first round then took the wires off 674 nets in place
+  of 3,215. That trial session ended during its antenna routing without an
+  exit status, and the cause was not found, so its timing after routing is
+  not known.
 * ``flow/route.tcl`` puts no diode beside an SRAM read register within
   100 um of its pin, and puts each SRAM input's diode beside the edge buffer.
   Not yet run.
