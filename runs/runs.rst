@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Each run is named by its record (or
 its make command) and the commit of the RTL it ran on. Figures before global
 route have no overflow or DRC count. ``runs/signoff.csv`` holds the figures of
-the last whole sign-off run, written by ``signoff run --record`` (run r14).
+the last whole sign-off run, written by ``signoff run --record`` (runs r14 and r16, which gave the same figures).
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +171,12 @@ the last whole sign-off run, written by ``signoff run --record`` (run r14).
      -
      - 0 router markers
      - no cell added, moved or removed
+   * - r16 one ``make signoff`` from a clean clone
+     - ``33800e8`` RTL, flow of ``33cc2ab``
+     - GDS, sign-off in both modes at three corners, own checks
+     - -0.673 (sign-off), as r14
+     - -44.0
+     - +0.032
+     - 0
+     - 0 router markers, DRC clean
+     - as r14
