@@ -139,7 +139,8 @@ global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.02 -max_passes 10 -repair_tns 100
+# Repair to 0.1 ns of margin, since in run r14 each round's extracted result came back 0.7 ns under its repair
+repair_timing -setup -setup_margin 0.1 -max_passes 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.03
