@@ -180,3 +180,12 @@ the last whole sign-off run, written by ``signoff run --record`` (runs r14 and r
      - 0
      - 0 router markers, DRC clean
      - as r14
+   * - r17 sign-off on Respin A1
+     - A1 patches of ``998908b``, database of r15
+     - sign-off of ``cfe_a1``
+     - -1.274 (sign-off)
+     - -57.8
+     - +0.032
+     - 0
+     - 0 router markers, DRC clean
+     - frozen: no cell changed
