@@ -189,3 +189,12 @@ the last whole sign-off run, written by ``signoff run --record`` (runs r14 and r
      - 0
      - 0 router markers, DRC clean
      - frozen: no cell changed
+   * - r18 locked ECO legalization, tie split and SRAM diodes (sign-off not finished)
+     - ``33800e8`` RTL, flow of ``851599d``
+     - last ECO round, the flow's extraction
+     - -1.20 (flow)
+     - -114.3
+     - +0.033
+     - 0
+     - 0 antenna violations
+     - as r16
