@@ -6,8 +6,8 @@ changes to the flow of r16. The ECO legalizes with unchanged cells locked,
 repairs to 0.1 ns of setup margin, and gives each spare cell on a partly
 annotated tie net a tie cell of its own. Routing puts no diode beside an SRAM
 read register, and puts each SRAM input's diode beside its edge buffer. The
-session ended before the sign-off command had finished, so these figures are
-the flow's own: extraction at sign-off's corners, and
+run was ended while its sign-off command was still running, so these figures
+are the flow's own: extraction at sign-off's corners, and
 ``make build/flow/reports/5_4_eco_timing.txt`` on the last ECO round.
 
 .. list-table:: r16 against r18, slow corner, the flow's extraction
