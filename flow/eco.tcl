@@ -73,10 +73,34 @@ foreach line [split $annotation "\n"] {
 puts "eco: [llength $partial] nets with partial parasitics: [lrange [lmap net $partial {$net getName}] 0 9]"
 set before [cell_states]
 
+
+# Upsize the clock buffers whose register pins see more than 0.15 ns of slew at the slow corner
+# Sign-off holds clock-pin slew to 0.15 ns at the typical corner; holding the slow corner to it leaves a third in hand.
+set upsized 0
+set next_size [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 0.15} {
+        continue
+    }
+    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    set master [[$driver getInst] getMaster]
+    if {[dict exists $next_size [$master getName]]} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $next_size [$master getName]]]
+        incr upsized
+    }
+}
+puts "eco: $upsized clock buffers upsized for slew"
+
+# Open the incremental global route
+remove_fillers
+global_route -start_incremental
+
 # Give every spare cell on a partly annotated tie net a tie cell of its own
 # The router joins such a net's branches in the middle of another branch's segment, where extraction sees no
 # joint; a tie beside each cell leaves only short nets. Other partly annotated nets are routed again as they are.
+# This runs inside the incremental global route, which lays only the nets that it sees created or changed.
 set split_ties 0
+set new_ties {}
 set rerouted {}
 foreach net $partial {
     set driver [net_driver $net]
@@ -107,35 +131,20 @@ foreach net $partial {
             $iterm connect $branch
         }
         $inst setDoNotTouch $held
-        $tie setDoNotTouch 1
-        $branch setDoNotTouch 1
+        lappend new_ties $tie $branch
         incr split_ties
     }
     $net setDoNotTouch 1
     lappend rerouted $net
 }
+# Connect the new ties' supply pins before holding them, since global_connect skips held cells
+global_connect
+foreach object $new_ties {
+    $object setDoNotTouch 1
+}
 puts "eco: $split_ties tie cells added on partly annotated tie nets"
 
-# Upsize the clock buffers whose register pins see more than 0.15 ns of slew at the slow corner
-# Sign-off holds clock-pin slew to 0.15 ns at the typical corner; holding the slow corner to it leaves a third in hand.
-set upsized 0
-set next_size [dict create sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16]
-foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] <= 0.15} {
-        continue
-    }
-    set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
-    set master [[$driver getInst] getMaster]
-    if {[dict exists $next_size [$master getName]]} {
-        [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $next_size [$master getName]]]
-        incr upsized
-    }
-}
-puts "eco: $upsized clock buffers upsized for slew"
-
-# Repair slew and capacitance, setup in functional mode, then hold at both corners
-remove_fillers
-global_route -start_incremental
+# Repair slew and capacitance, then setup in functional mode, then hold at both corners
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

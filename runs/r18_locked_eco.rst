@@ -45,3 +45,23 @@ then changes. Setup must therefore be met before detailed routing, with a
 margin at the repair after global routing that covers the 1.2 to 1.5 ns
 between that estimate and the extracted result. The capture clocks again
 run 0.28 ns ahead of launch on the worst paths (186 of 200).
+
+Sign-off's first checks
+-----------------------
+
+The sign-off command's early groups had finished when this record was
+written::
+
+    FAIL  grid         6 of 7 items passed
+            pins: 20 supply pins are on no net of their kind: spare_grid_116_tie_low_split_0/VDD, ...
+    OPEN  parasitics   4 of 93318 loaded nets have no or partial parasitics: spare_grid_116_tie_low_split_0_net, _2_net, _4_net, _6_net
+    FAIL  electrical   nothing fails under the pending row cfe:electrical:capacitance/*: remove the row
+    OPEN  slack        setup -1.1966 ns, 240 endpoints
+
+So sign-off confirms that no SRAM pin is over its load limit. The tie split
+itself had two faults, which these lines show. Its ten tie cells were held
+from change before ``global_connect`` ran, so their supply pins stayed
+unconnected. They were also made before the incremental global route was
+opened, so that route laid none of their nets, and four of them stayed
+without wires. ``flow/eco.tcl`` now splits inside the incremental route and
+holds the new cells only after ``global_connect``; this has not been run yet.
