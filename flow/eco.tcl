@@ -40,6 +40,11 @@ proc cell_states {} {
 }
 
 # Time the routed wires with the extraction corners of sign-off
+# Estimate every net first, so that the nets which repair makes or changes are timed with estimated wires: with no
+# estimate, repair timed them with no wire at all (EST-0027, "using wire load models"), and in run r18 each round's
+# repair came back 0.7 to 1.2 ns worse once its nets were routed and extracted. The SPEF then replaces the estimate
+# on every routed net.
+estimate_parasitics -placement
 read_spef -corner slow $build/$eco_input.slow_1p08V_125C.spef
 read_spef -corner fast $build/$eco_input.fast_1p32V_m40C.spef
 report_step "routed, before the change"

@@ -132,6 +132,14 @@ $(FLOW_BUILD)/reports/%_timing.txt: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.slow_1p0
 	cd $(CURDIR) && REPORT_STAGE=$* REPORT_PARASITICS=extracted timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -threads $(THREADS) -exit \
 	  -log $(FLOW_BUILD)/$*_report.log flow/report_stage.tcl
 
+# Wire capacitance and resistance by layer, fitted to the extraction of a routed stage: the source of load.tcl's estimate
+RC_FIT_STAGE ?= 5_route
+.PHONY: rc-fit
+rc-fit: $(FLOW_BUILD)/$(RC_FIT_STAGE).slow_1p08V_125C.spef flow/rc_fit.py
+	$(RUN_PYTHON) flow/rc_fit.py $(FLOW_BUILD)/$(RC_FIT_STAGE).odb $(FLOW_BUILD)/$(RC_FIT_STAGE).typ_1p20V_25C.spef \
+	  > $(FLOW_BUILD)/reports/rc_fit.txt || { cat $(FLOW_BUILD)/reports/rc_fit.txt; exit 1; }
+	cat $(FLOW_BUILD)/reports/rc_fit.txt
+
 .PHONY: final-timing
 final-timing: $(FLOW_BUILD)/reports/6_final_timing.txt
 

@@ -27,6 +27,32 @@ set_dont_use sg13g2_buf_1
 source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Estimate wires with the kit's extraction rather than the platform's correlation
+# On run r18's routed layout the platform's values put Metal5 at 0.086 fF/um where the kit's extraction reads 0.196,
+# and each cut at 2 ohm against 20, so global routing's estimate read 0.14 ns of setup slack on a path that
+# extracted to -1.48 ns. flow/rc_fit.py fits each net's extracted capacitance and resistance to its routed length by
+# layer and its cuts: nominal 0.121, 0.166, 0.135 and 0.196 fF/um on Metal2 to Metal5, 0.44 ohm/um on each, 20 ohm a
+# cut. Capacitance takes sign-off's corner factors, 1.12 slow and 0.88 fast. The placement estimate, which has no
+# layers, takes 0.176 fF/um nominal, the fit's figure for nets over 100 um, and keeps the platform's resistance,
+# which is above the fit's 0.44 ohm/um even with a cut every 40 um.
+proc set_extracted_rc {corner scale} {
+    set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach {layer nominal} {Metal2 1.21e-4 Metal3 1.66e-4 Metal4 1.35e-4 Metal5 1.96e-4} {
+        set_layer_rc {*}$corner_args -layer $layer -resistance 4.4e-4 -capacitance [expr {$nominal * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc {*}$corner_args -via $via -resistance 2.0e-2
+    }
+    set_wire_rc {*}$corner_args -signal -resistance 2.07259e-3 -capacitance [expr {1.76e-4 * $scale}]
+    set_wire_rc {*}$corner_args -clock -resistance 2.48603e-3 -capacitance [expr {1.76e-4 * $scale}]
+}
+if {[info exists with_fast_corner]} {
+    set_extracted_rc slow 1.12
+    set_extracted_rc fast 0.88
+} else {
+    set_extracted_rc "" 1.12
+}
+
 if {[info exists sdc_file]} {
     read_sdc $sdc_file
 }

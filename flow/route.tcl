@@ -91,7 +91,8 @@ global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0 -max_utilization 72 -max_passes 5
+# Repair to 0.1 ns of margin for the detours that detailed routing adds to the global routes
+repair_timing -setup -setup_margin 0.1 -max_utilization 72 -max_passes 5
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05 -max_utilization 72
