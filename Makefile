@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_CORES ?= 8
 CONFIG := signoff/cfe.toml
+A1_CONFIG := signoff/cfe_a1.toml
 
 .PHONY: all test early ci signoff power-sources cases four-state model-check a1-trial clean
 
@@ -44,7 +45,8 @@ ci: test model-check four-state a1-trial ci-flow early
 power-sources: $(FLOW_BUILD)/6_final.odb scripts/power_sources.py
 	openroad -no_splash -python -exit scripts/power_sources.py $(FLOW_BUILD)/6_final.odb signoff/cfe_power.toml
 
-# Rebuild the level from a clean checkout to GDS, sign it off, then run the project's own layout checks
+# Rebuild the level from a clean checkout to GDS, sign it off, then run the project's own layout checks;
+# then map Respin A1 onto the final database, sign it off and run its own checks
 # Every step runs even when one before it fails, and the target fails if any did.
 signoff: final power-sources
 	@failed=""; \
@@ -56,6 +58,9 @@ signoff: final power-sources
 	$(MAKE) --no-print-directory clock-report CLOCK_SPEF='build/signoff/cfe/parasitics/{corner}.spef' || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory tm2-check || failed="$$failed tm2"; \
 	$(MAKE) --no-print-directory fill-coupling || failed="$$failed fill-coupling"; \
+	$(MAKE) --no-print-directory a1-final || failed="$$failed a1-layout"; \
+	signoff run $(A1_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/cfe_a1 --record || failed="$$failed signoff-a1"; \
+	$(MAKE) --no-print-directory -k a1-layout-checks || failed="$$failed a1-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 

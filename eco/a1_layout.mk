@@ -82,4 +82,9 @@ test-a1-gates: $(A1_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.odb scripts/a1_gate
 test-gds-compare: scripts/gds_compare.py tests/cases/gds_compare/make_gds.py tests/cases/gds_compare/run.sh
 	cd $(CURDIR) && MEAS_BUILD=$(A1_MEAS) sh tests/cases/gds_compare/run.sh
 
-a1-layout-checks: a1-gates a1-gds-compare a1-prove test-a1-gates test-gds-compare
+# Shift a pattern through every scan chain of the A1 netlist, the spare flops that A1 takes included
+.PHONY: a1-scan-shift
+a1-scan-shift: $(A1_BUILD)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/scan_shift_cells.v scripts/scan_shift_write.tcl
+	cd $(CURDIR) && timeout 1800 python3 scripts/scan_shift.py $(A1_BUILD)/6_final.odb --build $(A1_BUILD)/scan
+
+a1-layout-checks: a1-gates a1-gds-compare a1-prove a1-scan-shift test-a1-gates test-gds-compare

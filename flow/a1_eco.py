@@ -24,6 +24,8 @@ MARGIN_LANE = 4
 WORD_BITS = 16
 GATE_LIMIT = 30
 SELECT_DRIVERS = 3
+# The kit's fanout limit, which sign-off holds every driver to
+MAX_FANOUT = 8
 
 # Layers whose metal fill is laid again
 FILL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -486,8 +488,14 @@ def map_stage():
 
     inverters = []
 
-    def existing(label, sources, function):
-        """The nearest net that equals the function of the sources, inverted from its complement if need be"""
+    def fanout(net):
+        return sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) + len(net.getBTerms())
+
+    def existing(label, sources, function, uses=1):
+        """The nearest net that equals the function of the sources, inverted from its complement if need be
+
+        A net is taken only where its driver stays within the fanout limit with the change's loads added: in run
+        r17 two fanout buffers that already drove 8 loads were taken, and sign-off found them at 10 and 9."""
         names = [net.getName() for net in sources]
         tables, mask = truth_tables(names)
         target = function(*[tables[name] for name in names]) & mask
@@ -498,9 +506,9 @@ def map_stage():
             if net.getName() in wanted or logic.support(net) != wanted:
                 continue
             value = logic.evaluate(net, values, mask)
-            if value == target:
+            if value == target and fanout(net) + uses <= MAX_FANOUT:
                 equal.append(net)
-            elif value == target ^ mask:
+            elif value == target ^ mask and fanout(net) + 1 <= MAX_FANOUT:
                 complement.append(net)
         if equal:
             net = min(equal, key=distance)
@@ -519,11 +527,11 @@ def map_stage():
         fail(f"no net in the ring logic gives {label}")
 
     byte_address = existing("byte_address", [frame] + position,
-                            lambda f, p0, p1, p2: f & p0 & ~p1 & ~p2)
+                            lambda f, p0, p1, p2: f & p0 & ~p1 & ~p2, uses=2)
     byte_last = existing("byte_last", [frame] + position,
                          lambda f, p0, p1, p2: f & p0 & ~p1 & p2)
     status_address = existing("status_address", data,
-                              lambda d0, d1, d2, d3, d4, d5, d6, d7: d0 & d1 & ~(d2 | d3 | d4 | d5 | d6 | d7))
+                              lambda d0, d1, d2, d3, d4, d5, d6, d7: d0 & d1 & ~(d2 | d3 | d4 | d5 | d6 | d7), uses=2)
     snap_load = existing("snap_load", [core_running, request_sync, acknowledge],
                          lambda running, request, acknowledged: running & (request ^ acknowledged))
 
@@ -588,6 +596,13 @@ def map_stage():
              "bundle_6": bundle[6], "read_next": read_next, "read_bit": read_bit, "select_status": select_status,
              "flag": flag}
     roles["flag"].update({role: plain(net.getName()) for role, net in named.items()})
+
+    # Report every touched net over the fanout limit, which sign-off's electrical check will fail
+    for name in sorted(touched):
+        net = block.findNet(name)
+        if net is not None and net.getSigType() not in ("POWER", "GROUND") and fanout(net) > MAX_FANOUT \
+                and not plain(name).endswith(("_tie_low", "_tie_high")):
+            log(f"fanout over {MAX_FANOUT}: {plain(name)} drives {fanout(net)} loads")
 
     # Count the gates of each change
     for name, cells in used_cells.items():
