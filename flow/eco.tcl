@@ -39,12 +39,17 @@ proc cell_states {} {
     return $states
 }
 
+# Open the incremental global route, which lays only the nets that it sees created or changed
+remove_fillers
+global_route -start_incremental
+
 # Time the routed wires with the extraction corners of sign-off
-# Estimate every net first, so that the nets which repair makes or changes are timed with estimated wires: with no
-# estimate, repair timed them with no wire at all (EST-0027, "using wire load models"), and in run r18 each round's
-# repair came back 0.7 to 1.2 ns worse once its nets were routed and extracted. The SPEF then replaces the estimate
-# on every routed net.
-estimate_parasitics -placement
+# Estimate every net from the global routes first, so that the nets which repair makes or changes are timed with
+# estimated wires: with no estimate, repair timed them with no wire at all (EST-0027, "using wire load models"), and
+# in run r18 each round's repair came back 0.7 to 1.2 ns worse once its nets were routed and extracted. The SPEF then
+# replaces the estimate on every routed net. A placement estimate here stops repair inside the incremental route
+# (EST-0104, inconsistent parasitics state).
+estimate_parasitics -global_routing
 read_spef -corner slow $build/$eco_input.slow_1p08V_125C.spef
 read_spef -corner fast $build/$eco_input.fast_1p32V_m40C.spef
 report_step "routed, before the change"
@@ -96,14 +101,10 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $upsized clock buffers upsized for slew"
 
-# Open the incremental global route
-remove_fillers
-global_route -start_incremental
-
 # Give every spare cell on a partly annotated tie net a tie cell of its own
 # The router joins such a net's branches in the middle of another branch's segment, where extraction sees no
 # joint; a tie beside each cell leaves only short nets. Other partly annotated nets are routed again as they are.
-# This runs inside the incremental global route, which lays only the nets that it sees created or changed.
+# This runs inside the incremental global route, so that the route lays the new nets.
 set split_ties 0
 set new_ties {}
 set rerouted {}
