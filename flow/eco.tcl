@@ -44,14 +44,12 @@ remove_fillers
 global_route -start_incremental
 
 # Time the routed wires with the extraction corners of sign-off
-# Estimate every net from the global routes first, so that the nets which repair makes or changes are timed with
-# estimated wires: with no estimate, repair timed them with no wire at all (EST-0027, "using wire load models"), and
-# in run r18 each round's repair came back 0.7 to 1.2 ns worse once its nets were routed and extracted. The SPEF then
-# replaces the estimate on every routed net. A placement estimate here stops repair inside the incremental route
-# (EST-0104, inconsistent parasitics state).
-estimate_parasitics -global_routing
-read_spef -corner slow $build/$eco_input.slow_1p08V_125C.spef
-read_spef -corner fast $build/$eco_input.fast_1p32V_m40C.spef
+proc read_extracted {} {
+    global build eco_input
+    read_spef -corner slow $build/$eco_input.slow_1p08V_125C.spef
+    read_spef -corner fast $build/$eco_input.fast_1p32V_m40C.spef
+}
+read_extracted
 report_step "routed, before the change"
 
 # Find the nets that extraction left partly annotated, to route them again
@@ -101,7 +99,27 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $upsized clock buffers upsized for slew"
 
-# Give every spare cell on a partly annotated tie net a tie cell of its own
+# Estimate every net from the global routes, then read the SPEF over the estimate, so that the nets which repair
+# makes or changes are timed with estimated wires. With no estimate, repair timed them with no wire at all (EST-0027,
+# "using wire load models"), and in run r18 each round's repair came back 0.7 to 1.2 ns worse once its nets were
+# routed and extracted. Neither a placement estimate (EST-0104, inconsistent parasitics state) nor cells and nets
+# made by the tie split before the estimate (EST-0005) let repair run inside the incremental route, so the split
+# follows repair.
+estimate_parasitics -global_routing
+read_extracted
+
+# Repair slew and capacitance, then setup in functional mode, then hold at both corners
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+# Repair to 0.1 ns of margin, since in run r14 each round's extracted result came back 0.7 ns under its repair
+repair_timing -setup -setup_margin 0.1 -max_passes 10 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 0.03
+
+# Give every spare cell on a partly annotated tie net a tie cell of its own, after repair, which leaves the split
+# cells alone since spare cells and their tie nets are held
 # The router joins such a net's branches in the middle of another branch's segment, where extraction sees no
 # joint; a tie beside each cell leaves only short nets. Other partly annotated nets are routed again as they are.
 # This runs inside the incremental global route, so that the route lays the new nets.
@@ -149,16 +167,6 @@ foreach object $new_ties {
     $object setDoNotTouch 1
 }
 puts "eco: $split_ties tie cells added on partly annotated tie nets"
-
-# Repair slew and capacitance, then setup in functional mode, then hold at both corners
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-# Repair to 0.1 ns of margin, since in run r14 each round's extracted result came back 0.7 ns under its repair
-repair_timing -setup -setup_margin 0.1 -max_passes 10 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 0.03
 
 # Legalize with the unchanged cells locked, so that only new and resized cells move and few nets lose their wires
 # Run r14's first round moved neighbours for 230 resized cells, and 3,215 rerouted nets took 0.7 ns back.
