@@ -108,15 +108,34 @@ puts "eco: $upsized clock buffers upsized for slew"
 estimate_parasitics -global_routing
 read_extracted
 
+# Run a repair command; a repair that stops on an error leaves the round with the changes made so far, and the
+# stage's own timing report and sign-off show what is left
+proc try_repair {label args} {
+    if {[catch {{*}$args} message]} {
+        puts "eco: $label stopped: $message"
+    }
+}
+
 # Repair slew and capacitance, then setup in functional mode, then hold at both corners
-repair_design
+# Repair re-estimates from the global routes every net that it touches, and those estimates scatter about the
+# extracted wires. In run r19 one repair read +0.101 ns while the path that it left at -0.36 ns kept every cell and
+# wire. So each pass of setup repair is followed by the SPEF read again, which puts back the extracted wires on every
+# net that has them, and the next pass starts from that view; only new nets keep their estimate.
+try_repair "repair_design" repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-# Repair to 0.1 ns of margin, since in run r14 each round's extracted result came back 0.7 ns under its repair
-repair_timing -setup -setup_margin 0.1 -max_passes 10 -repair_tns 100
+for {set pass 1} {$pass <= 4} {incr pass} {
+    try_repair "setup repair $pass" repair_timing -setup -setup_margin 0.1 -max_passes 3 -repair_tns 100
+    read_extracted
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts "eco: setup pass $pass, worst slack [format %.3f $worst] ns with the SPEF read again"
+    if {$worst >= 0} {
+        break
+    }
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin 0.03
+try_repair "hold repair" repair_timing -hold -hold_margin 0.03
 
 # Give every spare cell on a partly annotated tie net a tie cell of its own, after repair, which leaves the split
 # cells alone since spare cells and their tie nets are held
