@@ -124,6 +124,7 @@ proc try_repair {label args} {
 try_repair "repair_design" repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+set start_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 for {set pass 1} {$pass <= 4} {incr pass} {
     try_repair "setup repair $pass" repair_timing -setup -setup_margin 0.1 -max_passes 3 -repair_tns 100
     read_extracted
@@ -132,6 +133,13 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$worst >= 0} {
         break
     }
+}
+# Keep the round's changes only where they gain setup in that view or a net must be routed again: in run r19 the
+# second round's passes read -0.364 to -0.458 ns from -0.356, and the round ended 0.26 ns worse once routed
+if {$worst <= $start_slack && [llength $partial] == 0} {
+    puts "eco: setup passes end at [format %.3f $worst] ns from [format %.3f $start_slack], so the round keeps $eco_input as it is"
+    exec cp -L $input_db $build/$eco_output.odb
+    exit
 }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
