@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Each run is named by its record (or
 its make command) and the commit of the RTL it ran on. Figures before global
 route have no overflow or DRC count. ``runs/signoff.csv`` holds the figures of
-the last whole sign-off run, written by ``signoff run --record`` (runs r14 and r16, which gave the same figures).
+the last whole sign-off run, written by ``signoff run --record`` (run r19, A0 and Respin A1).
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,12 @@ the last whole sign-off run, written by ``signoff run --record`` (runs r14 and r
      - 0
      - 0 antenna violations
      - as r16
+   * - r19 wire estimates fitted to extraction, ECO passes with the SPEF read again
+     - ``33800e8`` RTL, flow of ``64a57b2``
+     - GDS, sign-off in both modes at three corners, own checks, Respin A1
+     - -0.622 (sign-off)
+     - -48.0
+     - +0.030
+     - 0
+     - 0 router markers, DRC clean
+     - 66.8% placed, 1,305,114 um2 cells
