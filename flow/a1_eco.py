@@ -643,7 +643,35 @@ def wire_shapes(net):
                 items.append(("via", via.getName(), *box.getViaXY()))
             else:
                 items.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    items.extend(wire_patches(net))
     return tuple(sorted(items))
+
+
+def wire_patches(net):
+    """A wire's patches (RECT in DEF), which the path iterator leaves out, as boxes on their layers"""
+    import odb
+    wire = net.getWire()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    patches = []
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            if point is None:
+                fail(f"{plain(net.getName())} has a patch before any point")
+            # The patch's offsets from the last point, read from the wire's own stream as copy_wire reads them
+            index = decoder.getJunctionId()
+            left, bottom, right, top = [wire.getData(index + offset) for offset in range(4)]
+            patches.append((decoder.getLayer().getName(), point[0] + left, point[1] + bottom,
+                            point[0] + right, point[1] + top))
+    return patches
 
 
 def clock_nets(block):
@@ -767,9 +795,15 @@ def route_stage():
                 odb.dbSBox_create(swire, via, item[2], item[3], "NONE")
             else:
                 layer = tech.getDB().getTech().findLayer(item[0])
-                direction = odb.dbSBox.HORIZONTAL if item[3] - item[1] >= item[4] - item[2] else odb.dbSBox.VERTICAL
-                if min(item[3] - item[1], item[4] - item[2]) % 2:
-                    fail(f"{plain(net.getName())} has a wire of odd width on {item[0]}, which a special wire cannot hold")
+                # A special wire's width is its box's extent across its direction, and must be even. A patch can be
+                # shorter than it is wide, with an odd length (0.155 um), and then lies across its direction.
+                dx, dy = item[3] - item[1], item[4] - item[2]
+                horizontal = dx >= dy
+                if (dy if horizontal else dx) % 2:
+                    horizontal = not horizontal
+                if (dy if horizontal else dx) % 2:
+                    fail(f"{plain(net.getName())} has a {dx} x {dy} box on {item[0]}, which a special wire cannot hold")
+                direction = odb.dbSBox.HORIZONTAL if horizontal else odb.dbSBox.VERTICAL
                 odb.dbSBox_create(swire, layer, item[1], item[2], item[3], item[4], "COREWIRE", direction)
             boxes += 1
         odb.dbWire_destroy(wire)
