@@ -140,6 +140,18 @@ rc-fit: $(FLOW_BUILD)/$(RC_FIT_STAGE).slow_1p08V_125C.spef flow/rc_fit.py
 	  > $(FLOW_BUILD)/reports/rc_fit.txt || { cat $(FLOW_BUILD)/reports/rc_fit.txt; exit 1; }
 	cat $(FLOW_BUILD)/reports/rc_fit.txt
 
+# Clock wire resistance of the placement estimate against the extraction of a routed stage: the source of
+# load.tcl's set_wire_rc -clock
+CLOCK_RC_STUDY ?= 2.48603e-3 1.26e-3 0.85e-3 0.6e-3
+.PHONY: clock-rc-study
+clock-rc-study: $(FLOW_BUILD)/$(RC_FIT_STAGE).slow_1p08V_125C.spef flow/clock_rc_study.tcl
+	cd $(CURDIR) && RC_FIT_STAGE=$(RC_FIT_STAGE) CLOCK_RC_STUDY="$(CLOCK_RC_STUDY)" timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash \
+	  -threads $(THREADS) -exit -log $(FLOW_BUILD)/reports/clock_rc_study.log flow/clock_rc_study.tcl
+	sed -n '/^Clock arrival at the registers/,$$p' $(FLOW_BUILD)/reports/clock_rc_study.log > $(FLOW_BUILD)/reports/clock_rc_study.txt
+	[ "$$(sed -n '3,$$p' $(FLOW_BUILD)/reports/clock_rc_study.txt | grep -c .)" -eq $(words $(CLOCK_RC_STUDY)) ] \
+	  || { echo "FAIL clock-rc-study: the result table lacks rows"; exit 1; }
+	cat $(FLOW_BUILD)/reports/clock_rc_study.txt
+
 .PHONY: final-timing
 final-timing: $(FLOW_BUILD)/reports/6_final_timing.txt
 

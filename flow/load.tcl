@@ -33,8 +33,12 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # extracted to -1.48 ns. flow/rc_fit.py fits each net's extracted capacitance and resistance to its routed length by
 # layer and its cuts: nominal 0.121, 0.166, 0.135 and 0.196 fF/um on Metal2 to Metal5, 0.44 ohm/um on each, 20 ohm a
 # cut. Capacitance takes sign-off's corner factors, 1.12 slow and 0.88 fast. The placement estimate, which has no
-# layers, takes 0.176 fF/um nominal, the fit's figure for nets over 100 um, and keeps the platform's resistance,
-# which is above the fit's 0.44 ohm/um even with a cut every 40 um.
+# layers, takes 0.176 fF/um nominal, the fit's figure for nets over 100 um. Signal nets keep the platform's
+# resistance, which is above the fit's 0.44 ohm/um even with a cut every 40 um. Clock nets take 0.6 ohm/um, the
+# fit's figure with a cut every 125 um: on run r19's routed layout the platform's 2.49 ohm/um put the registers'
+# clock arrivals 0.50 ns late on average and scattered them by 0.120 ns (rms) about the extracted ones, so the tree
+# and the SRAM leads were built on skews that routing did not keep (the output SRAM's lead fell from 0.54 to 0.25 ns);
+# 0.6 ohm/um gives 0.186 ns and 0.034 ns.
 proc set_extracted_rc {corner scale} {
     set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
     foreach {layer nominal} {Metal2 1.21e-4 Metal3 1.66e-4 Metal4 1.35e-4 Metal5 1.96e-4} {
@@ -44,7 +48,7 @@ proc set_extracted_rc {corner scale} {
         set_layer_rc {*}$corner_args -via $via -resistance 2.0e-2
     }
     set_wire_rc {*}$corner_args -signal -resistance 2.07259e-3 -capacitance [expr {1.76e-4 * $scale}]
-    set_wire_rc {*}$corner_args -clock -resistance 2.48603e-3 -capacitance [expr {1.76e-4 * $scale}]
+    set_wire_rc {*}$corner_args -clock -resistance 6.0e-4 -capacitance [expr {1.76e-4 * $scale}]
 }
 if {[info exists with_fast_corner]} {
     set_extracted_rc slow 1.12
