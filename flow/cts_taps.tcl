@@ -344,10 +344,11 @@ report_tns
 report_worst_slack -min
 
 # Repair setup, then hold at both corners, with the SRAMs' lead in place
+# Setup keeps placement's 0.4 ns of margin for what routing takes from the worst paths.
 set start [clock seconds]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0 -max_utilization 70 -max_passes 10 -repair_tns 100
+repair_timing -setup -setup_margin 0.4 -max_utilization 70 -max_passes 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05 -max_utilization 70

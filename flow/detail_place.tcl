@@ -24,7 +24,10 @@ repair_design
 report_design_area
 report_step "electrical repair" $start
 
-# Repair setup in functional mode, with ideal clocks and no margin, since setup reads better once the tree is built
+# Repair setup in functional mode, with ideal clocks and 0.4 ns of margin
+# In run r19 each repair before routing stopped within 0.05 ns of its target, and routing then took about 0.5 ns
+# from the worst paths: repair leaves the paths whose short nets the estimate reads light, so the margin is set
+# for what routing takes, from here on, where changes are cheapest.
 # Hold scan_en and test_mode at 0 first, as cfe_func.sdc does: left free, they put 7,000 shift endpoints at the core
 # period behind the ring clock's input budget, which no repair can meet and which took the repair's whole effort.
 # Hold waits for the tree: with ideal clocks the SRAM inputs show the hold that the planned clock lead takes up.
@@ -32,7 +35,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 report_step "functional mode before setup repair" [clock seconds]
 set start [clock seconds]
-repair_timing -setup -setup_margin 0 -max_utilization 68 -max_passes 10 -repair_tns 100
+repair_timing -setup -setup_margin 0.4 -max_utilization 68 -max_passes 10 -repair_tns 100
 report_design_area
 report_step "setup repair" $start
 

@@ -91,8 +91,8 @@ global_route -start_incremental
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-# Repair to 0.1 ns of margin for the detours that detailed routing adds to the global routes
-repair_timing -setup -setup_margin 0.1 -max_utilization 72 -max_passes 5
+# Repair to 0.5 ns of margin: in run r19 the worst paths lost about 0.5 ns from global to detailed routing
+repair_timing -setup -setup_margin 0.5 -max_utilization 72 -max_passes 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 0.05 -max_utilization 72
