@@ -46,23 +46,10 @@ power-sources: $(FLOW_BUILD)/6_final.odb scripts/power_sources.py
 	openroad -no_splash -python -exit scripts/power_sources.py $(FLOW_BUILD)/6_final.odb signoff/cfe_power.toml
 
 # Rebuild the level from a clean checkout to GDS, sign it off, then run the project's own layout checks;
-# then map Respin A1 onto the final database, sign it off and run its own checks
+# beside that, map Respin A1 onto the final database, sign it off and run its own checks
 # Every step runs even when one before it fails, and the target fails if any did.
 signoff: final power-sources
-	@failed=""; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/cfe --record || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory final-timing || failed="$$failed final-timing"; \
-	$(MAKE) --no-print-directory check-final || failed="$$failed floorplan"; \
-	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
-	$(MAKE) --no-print-directory clock-report CLOCK_SPEF='build/signoff/cfe/parasitics/{corner}.spef' || failed="$$failed clock-report"; \
-	$(MAKE) --no-print-directory tm2-check || failed="$$failed tm2"; \
-	$(MAKE) --no-print-directory fill-coupling || failed="$$failed fill-coupling"; \
-	$(MAKE) --no-print-directory a1-final || failed="$$failed a1-layout"; \
-	signoff run $(A1_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/cfe_a1 --record || failed="$$failed signoff-a1"; \
-	$(MAKE) --no-print-directory -k a1-layout-checks || failed="$$failed a1-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	CONFIG=$(CONFIG) A1_CONFIG=$(A1_CONFIG) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" bash scripts/make_signoff.sh
 
 clean:
 	rm -rf build/*
