@@ -5,7 +5,7 @@ Manosque-CFE integration notes
 spine, delivered as a hard block in IHP SG13G2. It takes bursts from the
 channel filter, and hands their soft bits to the channel decoder and a report
 of each burst to AFC. It runs on two asynchronous clocks and holds ten
-256 x 32 single-port SRAMs and about 97,000 placed cells (run r19) in an
+256 x 32 single-port SRAMs and about 97,000 placed cells (run r21) in an
 outline of about 2215 x 1244 um, which the LEF abstract gives exactly. You
 reach its registers over the register ring. The block is one node of the
 ring, addressed by its position, and passes every byte on after one
@@ -187,7 +187,7 @@ Give the tree builder the figures below as the insertion delay of the two
 clock pins. The Liberty views already hold this delay in their arcs, so
 chip-level timing needs nothing from the table.
 
-.. list-table:: Insertion delay to the register clock pins in ns, run r19
+.. list-table:: Insertion delay to the register clock pins in ns, run r21
    :header-rows: 1
 
    * - Corner
@@ -198,51 +198,50 @@ chip-level timing needs nothing from the table.
      - Mean, sign-off run
    * - slow_1p08V_125C
      - ``core_clk``
-     - 2.398
-     - 2.765
-     - 3.300
-     - 2.765
+     - 2.372
+     - 2.659
+     - 3.036
+     - 2.659
    * - slow_1p08V_125C
      - ``ring_clk``
-     - 1.032
-     - 1.042
-     - 1.049
-     - 1.042
+     - 1.031
+     - 1.038
+     - 1.050
+     - 1.038
    * - typ_1p20V_25C
      - ``core_clk``
-     - 1.520
-     - 1.750
-     - 2.086
-     - 1.749
+     - 1.494
+     - 1.682
+     - 1.925
+     - 1.682
    * - typ_1p20V_25C
      - ``ring_clk``
-     - 0.641
-     - 0.648
-     - 0.654
-     - 0.648
+     - 0.639
+     - 0.644
+     - 0.653
+     - 0.644
    * - fast_1p32V_m40C
      - ``core_clk``
-     - 1.021
-     - 1.178
-     - 1.406
-     - 1.178
+     - 0.999
+     - 1.133
+     - 1.298
+     - 1.133
    * - fast_1p32V_m40C
      - ``ring_clk``
-     - 0.413
-     - 0.419
-     - 0.424
-     - 0.419
+     - 0.410
+     - 0.415
+     - 0.423
+     - 0.415
 
-The minimum, mean and maximum come from the clock report of run r19
+The minimum, mean and maximum come from the clock report of run r21
 (``make clock-report`` with ``CLOCK_SPEF`` naming the sign-off run's SPEF of
 each corner) over 6,722 ``core_clk`` and 155 ``ring_clk`` registers, and are
 the same in both modes. The last column is the mean arrival that the sign-off
 run itself reports for each corner. The SRAMs are clocked 0.4 to 0.7 ns ahead
-of their port flops by design and are not counted here; in run r19 two of the
-ten leads lie outside that window after routing (the output SRAM at 0.250 ns
-and capture bank 0 at 0.709 ns at the slow corner). At the slow corner
-``core_clk``'s registers spread over 0.902 ns, and the port registers lie
-within 0.356 ns of the mean.
+of their port flops by design and are not counted here; in run r21 one of the
+ten leads lies outside that window after routing (capture bank 0 at 0.706 ns
+at the slow corner). At the slow corner ``core_clk``'s registers spread over
+0.664 ns, and the port registers lie within 0.273 ns of the mean.
 
 Port timing
 ~~~~~~~~~~~
@@ -315,7 +314,7 @@ chain crosses from one clock domain to the other or ends on a synchronizer's
 first stage. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, without
 inversion.
 
-.. list-table:: Scan chains, lengths from run r19
+.. list-table:: Scan chains, lengths from run r21
    :header-rows: 1
 
    * - Chains
@@ -363,7 +362,7 @@ a test mode. Capture, with ``test_mode`` high and ``scan_en`` low, has no
 constraints of its own, and the block comes without test patterns.
 ``make scan-shift`` (``scripts/scan_shift.py``) traces every chain in the
 final netlist and shifts a pattern through it in simulation. It passed on
-run r14's layout and on run r19's, with the lengths above.
+the layouts of runs r14, r19 and r21, with the lengths above.
 
 Timing views
 ------------
@@ -425,10 +424,12 @@ own drivers and wires are timed at the chip level.
 The SPEF is extracted from the final database. The density fill added to the
 GDS (see below) stands 0.42 um from the signal wires and is not in that
 database, so its coupling is in neither the SPEF nor the Liberty views.
-``make fill-coupling`` measured it on run r19 with the fill grounded, which
-bounds it from above: 7.2% more wire capacitance, and 0.078 ns less setup
-slack on the worst path at the slow corner (0.105 ns in run r14). Allow for that margin on paths
-through the block's ports.
+``make fill-coupling`` measured it on run r21 with the fill grounded, which
+bounds it from above: the GDS fill adds 7.3% of wire capacitance and takes
+the worst setup slack at the slow corner from +0.113 to +0.007 ns; with the
+database's own fill grounded as well, 9.1% and -0.021 ns on one endpoint
+inside the block (0.078 ns less in run r19, 0.105 ns in run r14). Allow
+about 0.11 ns of margin on paths through the block's ports.
 
 Density rules left to the chip
 ------------------------------
@@ -499,9 +500,8 @@ metal-only changes. Two of them serve Respin A1, ``spare_compare`` beside
 the winner compare and ``spare_ring`` beside the ring node. The table below
 gives the spare cells that A1 uses and those left over, by group and kind.
 It is generated from A1's database by ``scripts/spare_note.py``, so
-regenerate it rather than edit it. The table below comes from run r15, the
-A1 mapping on the final database of run r14; run r19's A1 database gave the
-same table.
+regenerate it rather than edit it. The table below comes from run r21's
+A1 database (``make a1-spare-note``).
 
 .. include:: spare_note.rst
 

@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Each run is named by its record (or
 its make command) and the commit of the RTL it ran on. Figures before global
 route have no overflow or DRC count. ``runs/signoff.csv`` holds the figures of
-the last whole sign-off run, written by ``signoff run --record`` (run r19, A0 and Respin A1).
+the last whole sign-off run, written by ``signoff run --record`` (run r21, A0 and Respin A1).
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,39 @@ the last whole sign-off run, written by ``signoff run --record`` (run r19, A0 an
      - 0
      - 0 router markers, DRC clean
      - 66.8% placed, 1,305,114 um2 cells
+   * - r20 setup margin before routing, clock wires at 0.6 ohm/um (trial to routing)
+     - ``33800e8`` RTL, flow of ``d60504f``
+     - detailed route, the flow's extraction
+     - +0.01 (flow)
+     - 0
+     - -0.03
+     - 0
+     - 0 router markers
+     - 67% after the trees
+   * - r21 ``make signoff`` from a clean clone, A0 and Respin A1
+     - ``33800e8`` RTL, flow of ``d60504f``
+     - GDS, sign-off in both modes at three corners, own checks, Respin A1, release run of A0
+     - +0.113 (sign-off)
+     - 0
+     - +0.033
+     - 0
+     - 0 router markers, DRC clean
+     - 67.1% placed, 1,303,922 um2 cells
+   * - r22 flow-only 2.2 ns setup reserve on lane 4's compare registers (trial to global route)
+     - ``33800e8`` RTL, flow of ``1e8789d`` and one SDC line
+     - global route
+     - -0.29 (re-estimate of the saved database)
+     -
+     -
+     - 0
+     -
+     - as r20
+   * - r23 SRAM tap search to all eight nets (trial to the clock trees)
+     - ``33800e8`` RTL, flow of ``1e8789d`` and one changed stop
+     - clock trees
+     -
+     -
+     -
+     -
+     -
+     - as r20
