@@ -11,23 +11,38 @@ A1_RUN = cd $(CURDIR) && A1_BUILD=$(A1_BUILD) THREADS=$(A1_STAGE_THREADS) /usr/b
          timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -threads $(A1_STAGE_THREADS) -python -exit
 A1_RTL_FILES = $(patsubst rtl/%,$(A1_SOURCE)/rtl/%,$(RTL_FILES))
 
-.PHONY: a1-synth a1-final a1-gates a1-gds-compare a1-prove a1-spare-note a1-layout-checks test-a1-gates test-gds-compare
+.PHONY: a1-synth test-a1-synth a1-final a1-gates a1-gds-compare a1-prove a1-spare-note a1-layout-checks test-a1-gates test-gds-compare
 
 $(A1_BUILD)/reports:
 	mkdir -p $@
 
-# Synthesis of the A1 RTL, as the flow synthesizes A0's
+# Synthesis of the A1 RTL with the flow's script, mapping afresh only the units that the patches change
 a1-synth: $(A1_BUILD)/1_synth.v
 
 $(A1_BUILD)/reports/a1_source.stamp: $(RTL_FILES) $(wildcard eco/a1_*.patch) | $(A1_BUILD)/reports
 	$(MAKE) -f eco/a1.mk --no-print-directory a1-source A1_SOURCE=$(A1_SOURCE)
 	touch $@
 
-$(A1_BUILD)/1_synth.v: $(A1_BUILD)/reports/a1_source.stamp $(LANES_STAMP) flow/synth.tcl flow/synth_report.py
+$(A1_BUILD)/1_synth.v: $(A1_BUILD)/reports/a1_source.stamp $(LANES_STAMP) flow/synth.tcl flow/synth_report.py eco/a1_synth.tcl eco/a1_units.py
 	@echo "a1: synthesis of $(A1_SOURCE)/rtl at LANES = $(LANES)"
-	cd $(CURDIR) && FLOW_BUILD=$(A1_BUILD) RTL_FILES="$(A1_RTL_FILES)" /usr/bin/time -f "a1 synth %e s" -a -o $(A1_BUILD)/reports/run_times.txt \
-	  timeout $(STAGE_TIMEOUT) $(YOSYS) -q -l $(A1_BUILD)/1_synth.log -c flow/synth.tcl
+	cd $(CURDIR) && FLOW_BUILD=$(A1_BUILD) A0_RTL_FILES="$(RTL_FILES)" RTL_FILES="$(A1_RTL_FILES)" \
+	  /usr/bin/time -f "a1 synth %e s" -a -o $(A1_BUILD)/reports/run_times.txt \
+	  timeout $(STAGE_TIMEOUT) $(YOSYS) -q -l $(A1_BUILD)/1_synth.log -c eco/a1_synth.tcl
+	tail -1 $(A1_BUILD)/reports/a1_units.txt
 	python3 flow/synth_report.py $(A1_BUILD)/reports/synth_units.txt $(A1_BUILD)/reports/synth_cells.txt
+
+# Check that A1's synthesis, given A0's RTL as A1's, writes A0's netlist byte for byte
+A1_SYNTH_SELFTEST ?= build/a1_synth_selftest
+
+test-a1-synth: $(FLOW_BUILD)/1_synth.v eco/a1_synth.tcl eco/a1_units.py
+	@rm -rf $(A1_SYNTH_SELFTEST) && mkdir -p $(A1_SYNTH_SELFTEST)/reports
+	cd $(CURDIR) && FLOW_BUILD=$(A1_SYNTH_SELFTEST) A0_RTL_FILES="$(RTL_FILES)" RTL_FILES="$(RTL_FILES)" \
+	  timeout $(STAGE_TIMEOUT) $(YOSYS) -q -l $(A1_SYNTH_SELFTEST)/1_synth.log -c eco/a1_synth.tcl
+	@grep -q "^[0-9]* units, 0 changed$$" $(A1_SYNTH_SELFTEST)/reports/a1_units.txt \
+	  || { echo "test-a1-synth: FAIL: units of A0's RTL compared unequal with themselves"; exit 1; }
+	@cmp -s $(A1_SYNTH_SELFTEST)/1_synth.v $(FLOW_BUILD)/1_synth.v \
+	  || { echo "test-a1-synth: FAIL: $(A1_SYNTH_SELFTEST)/1_synth.v differs from $(FLOW_BUILD)/1_synth.v"; exit 1; }
+	@echo "test-a1-synth: PASS, $$(tail -1 $(A1_SYNTH_SELFTEST)/reports/a1_units.txt), the netlist equals A0's"
 
 # Spare cells connected, then the touched nets routed in a session from the DEF with the clock nets held
 $(A1_BUILD)/6_1_mapped.odb: $(FLOW_BUILD)/6_final.odb flow/a1_eco.py | $(A1_BUILD)/reports
@@ -87,4 +102,4 @@ test-gds-compare: scripts/gds_compare.py tests/cases/gds_compare/make_gds.py tes
 a1-scan-shift: $(A1_BUILD)/6_final.odb scripts/scan_shift.py scripts/scan_shift_tb.sv scripts/scan_shift_cells.v scripts/scan_shift_write.tcl
 	cd $(CURDIR) && timeout 1800 python3 scripts/scan_shift.py $(A1_BUILD)/6_final.odb --build $(A1_BUILD)/scan
 
-a1-layout-checks: a1-gates a1-gds-compare a1-prove a1-scan-shift test-a1-gates test-gds-compare
+a1-layout-checks: a1-gates a1-gds-compare a1-prove a1-scan-shift test-a1-gates test-gds-compare test-a1-synth
