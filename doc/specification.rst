@@ -864,15 +864,18 @@ respins must pass sign-off all the same.
 Margin
 ~~~~~~
 
-The margin is the subtraction of section *Winner compare*, made on the
-16-bit word *w* that lane 4's compare register holds after the clamp:
+The margin is the subtraction of section *Winner compare*, made on lane 4's
+16-bit word *w* after the clamp, as its compare register loads it:
 
 * reduced *w*\ :sub:`4` = 0 if *w*\ :sub:`4`\ [15:12] = 0, otherwise
   {*w*\ :sub:`4`\ [15:12] - 1, *w*\ :sub:`4`\ [11:0]}
 
-The register's output feeds the scan mux directly, and that path keeps at
-least 1.5 ns of setup slack at the slow corner, so the subtraction fits in
-it. The other lanes' words are unchanged. The lane with the lowest residual
+In A1 the register holds the reduced word, and the scan mux reads it as in A0.
+A0 keeps at least 1.5 ns of setup slack on the register's output path for the
+subtraction, but the spare gates of ``spare_compare`` lie about 400 um from
+the upper bits of lane 4's register, and on that path they took 2.1 ns (run
+r21). The load path, from the quotient and clamp registers to the compare
+register, had 4.18 ns in the same run. The other lanes' words are unchanged. The lane with the lowest residual
 always has the word 0, so lane 4 wins exactly when its reduced word is 0, by
 the tie order where another lane also has 0. That is the case for every A0
 word up to 0x1000, and 0x1001 leaves the win to the lowest lane.

@@ -81,17 +81,35 @@
  endmodule
 --- a/rtl/cfe_winner.sv
 +++ b/rtl/cfe_winner.sv
-@@ -161,7 +161,12 @@
+@@ -154,19 +154,27 @@
+     // Compare registers, one a lane
+     for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
+         logic [15:0] word;
++        logic [15:0] load_word;
++
++        // Take 0x1000 off lane 4's word as it loads, saturating at 0. The spare gates
++        // lie too far from the scan mux for the register's output path, while the
++        // load path has over 4 ns to spare.
++        if (lane == 4) begin : g_margin
++            assign load_word = (result_word[15:12] == 4'd0) ? 16'd0 : {result_word[15:12] - 4'd1, result_word[11:0]};
++        end else begin : g_plain
++            assign load_word = result_word;
++        end
+ 
+         always_ff @(posedge clk) begin
+             if (word_load && divide_lane == 4'(lane)) begin
+-                word <= result_word;
++                word <= load_word;
              end
          end
  
--        assign compare_bus[lane * 16 +: 16] = word;
-+        // Take 0x1000 off lane 4's word, saturating at 0
-+        if (lane == 4) begin : g_margin
-+            assign compare_bus[lane * 16 +: 16] = (word[15:12] == 4'd0) ? 16'd0 : {word[15:12] - 4'd1, word[11:0]};
-+        end else begin : g_plain
-+            assign compare_bus[lane * 16 +: 16] = word;
-+        end
+         assign compare_bus[lane * 16 +: 16] = word;
      end
  
-     // Scan in tie order, replacing the best only on a strictly lower word. Respin A1
+-    // Scan in tie order, replacing the best only on a strictly lower word. Respin A1
+-    // puts its margin subtraction between lane 4's register and this mux, so the mux
+-    // takes a one-hot select from flops and nothing else may be added on that path.
++    // Scan in tie order, replacing the best only on a strictly lower word
+     always_comb begin
+         scan_lane = '0;
+         for (int position = 0; position < LANES; position++) begin

@@ -350,16 +350,11 @@ def map_stage():
         used_cells.setdefault(change, []).append((plain(inst.getName()), inst.getMaster().getName()))
         return output
 
-    # Margin: lane 4's compare word less 0x1000, saturating at 0, between its register and the compare
+    # Margin: lane 4's clamped word less 0x1000, saturating at 0, on its way into lane 4's compare register
     pool, low, high = spare_pool(MARGIN_GROUP)
     first_bit = MARGIN_LANE * WORD_BITS
-    word = []
-    lane_flops = set()
-    for bit in range(WORD_BITS):
-        flop = register(rf"u_winner\.(compare_bus\[{first_bit + bit}\]|g_compare\[{MARGIN_LANE}\]\.word\[{bit}\])")
-        word.append(output_net(flop))
-        lane_flops.add(plain(flop.getName()).split("$")[0])
-    best = re.compile(r"u_winner\.best_(word|lane)\[")
+    zero_delta = output_net(register(r"u_winner\.zero_delta"))
+    saturate = output_net(register(r"u_winner\.saturate"))
 
     def reached(iterm, depth=0):
         """Flop pins that an input pin reaches through logic"""
@@ -377,44 +372,43 @@ def map_stage():
                         found |= reached(load, depth + 1)
         return found
 
-    def sort_load(iterm):
-        """'compare', 'own' (the register's hold path or scan) or 'both'"""
-        ends = reached(iterm)
-        compare = any(best.match(name) and pin == "D" for name, pin in ends)
-        own = any(pin == "D" and name in lane_flops for name, pin in ends)
-        if not compare and not all(pin == "SCD" or (pin == "D" and name in lane_flops) for name, pin in ends):
-            fail(f"{plain(iterm.getInst().getName())}/{iterm.getMTerm().getName()} reaches {sorted(ends)[:4]}, "
-                 f"neither the compare nor the register itself")
-        return "both" if compare and own else "compare" if compare else "own"
-
-    # An inverter shared by the compare and the register's hold path moves to the reduced word, and a spare
-    # inverter takes over its hold-path loads, because the register must keep its own value.
-    compare_loads = []
-    shared = []
-    for bit, net in enumerate(word):
-        loads = []
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
+    def load_pin(flop, sources, function):
+        """The pin nearest the flop's D that reads the clamped word's bit, on a cell of this flop alone"""
+        names = [net.getName() for net in sources]
+        tables, mask = truth_tables(names)
+        target = function(*[tables[name] for name in names]) & mask
+        wanted = frozenset(names)
+        queue = [(flop.findITerm("D"), 0)]
+        seen = set()
+        while queue:
+            iterm, depth = queue.pop(0)
+            net = iterm.getNet()
+            if net is None or net.getName() in seen:
                 continue
-            kind = sort_load(iterm)
-            if kind == "compare":
-                loads.append(iterm)
-            elif kind == "both":
-                inst = iterm.getInst()
-                output = next(item.getNet() for item in inst.getITerms() if item.isOutputSignal())
-                if not inst.getMaster().getName().startswith("sg13g2_inv_") or output is None:
-                    fail(f"{plain(inst.getName())} feeds both the compare and the register of {plain(net.getName())}, "
-                         f"and only an inverter can be split")
-                hold = [load for load in output.getITerms() if load.isInputSignal() and sort_load(load) != "compare"]
-                if any(sort_load(load) == "both" for load in hold):
-                    fail(f"the loads of {plain(output.getName())} feed both the compare and the register")
-                loads.append(iterm)
-                shared.append((bit, hold))
-        if not loads:
-            fail(f"no compare load on {plain(net.getName())}")
-        compare_loads.append(loads)
-    log(f"margin: lane {MARGIN_LANE} word {plain(word[0].getName())} to {plain(word[-1].getName())}, "
-        f"{sum(len(loads) for loads in compare_loads)} compare loads, {len(shared)} inverters shared with the hold path")
+            seen.add(net.getName())
+            if logic.support(net) == wanted and logic.evaluate(net, dict(tables), mask) == target:
+                ends = reached(iterm)
+                if ends != {(plain(flop.getName()).split("$")[0], "D")}:
+                    fail(f"{plain(iterm.getInst().getName())}/{iterm.getMTerm().getName()} carries the clamped word "
+                         f"into {sorted(ends)[:4]}, not into {plain(flop.getName())} alone")
+                return iterm
+            driver = logic.driver(net)
+            if driver is None or depth >= 8 or driver.getInst().getMaster().getName() not in logic.functions:
+                continue
+            for item in logic.inputs(driver):
+                queue.append((item, depth + 1))
+        fail(f"no pin in the load logic of {plain(flop.getName())} reads the clamped word")
+
+    word = []
+    load_pins = []
+    for bit in range(WORD_BITS):
+        flop = register(rf"u_winner\.(compare_bus\[{first_bit + bit}\]|g_compare\[{MARGIN_LANE}\]\.word\[{bit}\])")
+        quotient = output_net(register(rf"u_winner\.quotient\[{bit}\]"))
+        pin = load_pin(flop, [zero_delta, saturate, quotient], lambda zero, full, value: ~zero & (full | value))
+        word.append(pin.getNet())
+        load_pins.append(pin)
+    log(f"margin: lane {MARGIN_LANE} loads the clamped word from {plain(word[0].getName())} to "
+        f"{plain(word[-1].getName())}, at {', '.join(sorted({p.getInst().getMaster().getName() for p in load_pins}))}")
 
     change = "margin"
     low_zero = gate(change, pool, "nor2", "a1_margin_low_zero", A=word[12], B=word[13])
@@ -433,18 +427,9 @@ def map_stage():
         value = word[bit] if bit < 12 else decrement[bit - 12]
         select = nonzero[bit * len(nonzero) // WORD_BITS]
         reduced = gate(change, pool, "mux2", f"a1_margin_word_{bit}", A0=low, A1=value, S=select)
-        for iterm in compare_loads[bit]:
-            connect(iterm, reduced)
+        connect(load_pins[bit], reduced)
         roles["margin"][f"word_{bit}"] = plain(word[bit].getName())
         roles["margin"][f"reduced_{bit}"] = plain(reduced.getName())
-    for bit, hold in shared:
-        kind = "inv" if pool.get("inv") else "xor2"
-        pins = {"A": word[bit]} if kind == "inv" else {"A": word[bit], "B": high}
-        inverted = gate(change, pool, kind, f"a1_margin_hold_{bit}_n", **pins)
-        for iterm in hold:
-            connect(iterm, inverted)
-        roles["margin"][f"hold_{bit}_n"] = plain(inverted.getName())
-
     # Flag: STATUS bit 15 in the ring domain
     pool, low, high = spare_pool(FLAG_GROUP)
     frame = find_net("ring_in_frame")
@@ -842,6 +827,10 @@ def route_stage():
         set_global_routing_layer_adjustment Metal5 0.15
         global_route -congestion_iterations 100 -allow_congestion -congestion_report_file {reports}/a1_congestion.rpt
     """)
+
+    # Hop long new wires up a layer near the gates that they reach, since a metal-only change can add no diode
+    # In run r24 two of the clamped word's nets, stretched to the spare group, broke the Metal3 antenna ratio.
+    design.evalTclString("repair_antennas -jumper_only -ratio_margin 20")
     for net, wire in set_aside:
         wire.attach(net)
     log(f"global route of every net done, {len(set_aside)} wires put back, {time.time() - started:.0f} s")
