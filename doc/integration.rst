@@ -500,7 +500,7 @@ metal-only changes. Two of them serve Respin A1, ``spare_compare`` beside
 the winner compare and ``spare_ring`` beside the ring node. The table below
 gives the spare cells that A1 uses and those left over, by group and kind.
 It is generated from A1's database by ``scripts/spare_note.py``, so
-regenerate it rather than edit it. The table below comes from run r21's
+regenerate it rather than edit it. The table below comes from run r25's
 A1 database (``make a1-spare-note``).
 
 .. include:: spare_note.rst
@@ -523,7 +523,11 @@ layers, so its outline, pins and supply straps are A0's.
 
 A0 ships without A1. The margin waits for the handset maker's approval after
 drive tests, and the flag was requested after the RTL freeze. Both must pass
-sign-off all the same. A1's sign-off state is given in the README.
+sign-off all the same. In run r25 both A0 and A1 ended SIGNOFF PASS, with
+their release runs too. Equiv proves A1's layout equal to the netlist of the
+patched RTL, and A1's GDS differs from A0's only on metal and via layers. In
+A1 the margin is subtracted as lane 4's compare register loads, so that
+register holds the reduced word.
 
 On A0, ``STATUS`` bit 15 reads 0, and writing 1 to it changes nothing,
 because ``STATUS`` is read-only there. Software that clears the flag

@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Each run is named by its record (or
 its make command) and the commit of the RTL it ran on. Figures before global
 route have no overflow or DRC count. ``runs/signoff.csv`` holds the figures of
-the last whole sign-off run, written by ``signoff run --record`` (run r21, A0 and Respin A1).
+the last whole sign-off run, written by ``signoff run --record`` (run r25, A0 and Respin A1).
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +243,21 @@ the last whole sign-off run, written by ``signoff run --record`` (run r21, A0 an
      -
      -
      - as r20
+   * - r24 Respin A1 with the margin on lane 4's load path and a synthesis that keeps A0's units (trial on r21's A0)
+     - ``33800e8`` RTL, A1 of ``9ff2ba4`` and ``7f34de8``
+     - A1 layout, sign-off of ``cfe_a1``, own checks
+     - +0.113 (sign-off, A1)
+     - 0
+     - +0.033
+     - 0
+     - 0 router markers, DRC clean
+     - as r21 (no cell added or moved)
+   * - r25 release 1.0: ``make signoff`` from a clean clone, A0 and Respin A1, release runs of both
+     - ``33800e8`` RTL, flow of ``7f34de8``
+     - GDS, sign-off of both levels in both modes at three corners, own checks, release runs, views
+     - +0.113 (sign-off, A0 and A1)
+     - 0
+     - +0.033
+     - 0
+     - 0 router markers, DRC clean
+     - 67.1% placed, 1,303,922 um2 cells

@@ -19,11 +19,11 @@ cfe_a1,core_area_um2,2.68118e+06
 cfe_a1,die_area_um2,2.75487e+06
 cfe_a1,excepted_endpoints,2760
 cfe_a1,exceptions,10
-cfe_a1,hold_slack_ns,0.033398
+cfe_a1,hold_slack_ns,0.033383
 cfe_a1,max_delays_ns,47.211
 cfe_a1,period_ns,7.211
-cfe_a1,power_mw,61.0697
-cfe_a1,setup_slack_ns,-0.507232
-cfe_a1,synth_cells,80072
+cfe_a1,power_mw,61.0709
+cfe_a1,setup_slack_ns,0.113359
+cfe_a1,synth_cells,80362
 cfe_a1,timed_endpoints,30670
-cfe_a1,wire_length_um,4.86945e+06
+cfe_a1,wire_length_um,4.86955e+06
