@@ -208,14 +208,12 @@ module cfe_ring #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ring_out_data  <= 8'd0;
-            ring_out_frame <= 1'b0;
-        end else begin
-            ring_out_data  <= data_out;
-            ring_out_frame <= ring_in_frame;
-        end
+    // Pass every byte on after one cycle, and change none while the node is in reset. The output
+    // register has no reset, and its select is the synchronized reset, a ring_clk register, never the
+    // reset pin.
+    always_ff @(posedge clk) begin
+        ring_out_data  <= rst_n ? data_out : ring_in_data;
+        ring_out_frame <= ring_in_frame;
     end
 
     // Configuration sender
