@@ -29,6 +29,17 @@ model-check:
 four-state:
 	bash scripts/four_state.sh
 
+# Directed top-level tests: a frame for another node across a ring reset, and 8PSK soft-value signs
+# against the bits sent under the GSM/EDGE symbol mapping
+.PHONY: directed test-ring-reset test-psk-labels
+directed: test-ring-reset test-psk-labels
+
+test-ring-reset:
+	bash tests/ring_reset/run.sh
+
+test-psk-labels:
+	bash tests/psk_labels/run.sh
+
 include flow/flow.mk
 include flow/views.mk
 include eco/a1.mk
@@ -39,7 +50,7 @@ early: $(FLOW_BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Everything CI runs, in order
-ci: test model-check four-state a1-trial ci-flow early
+ci: test model-check four-state directed a1-trial ci-flow early
 
 # Feed points of the supply, from the final database
 power-sources: $(FLOW_BUILD)/6_final.odb scripts/power_sources.py

@@ -384,7 +384,8 @@ def reestimate(y_i, y_q, window, detected, taps):
 
 # Soft values
 
-GRAY_LABELS = [s ^ (s >> 1) for s in range(8)]
+# Bits (d3i, d3i+1, d3i+2) of each 8PSK symbol, first bit most significant, by the GSM/EDGE symbol mapping
+SYMBOL_LABELS = [0b111, 0b011, 0b010, 0b000, 0b001, 0b101, 0b100, 0b110]
 
 
 def soft_values(y_i, y_q, window, taps, detected, mod):
@@ -421,8 +422,8 @@ def soft_values(y_i, y_q, window, taps, detected, mod):
         stacked = np.stack([metric[s] for s in range(8)], axis=1)
         columns = []
         for bit in (2, 1, 0):
-            ones = [s for s in range(8) if (GRAY_LABELS[s] >> bit) & 1]
-            zeros = [s for s in range(8) if not (GRAY_LABELS[s] >> bit) & 1]
+            ones = [s for s in range(8) if (SYMBOL_LABELS[s] >> bit) & 1]
+            zeros = [s for s in range(8) if not (SYMBOL_LABELS[s] >> bit) & 1]
             columns.append(stacked[:, ones].min(axis=1) - stacked[:, zeros].min(axis=1))
         for row in np.stack(columns, axis=1):
             for value in row:
@@ -558,7 +559,7 @@ def detected_bits(detected, mod):
         if mod == 0:
             bits.append(s >> 2)
         else:
-            label = GRAY_LABELS[s]
+            label = SYMBOL_LABELS[s]
             bits.extend([(label >> 2) & 1, (label >> 1) & 1, label & 1])
     return bits
 

@@ -205,9 +205,10 @@ def direct_soft(y, window, taps, detected, mod):
         if mod == 0:
             values.append(cfe_model.saturate((metric[4] - metric[0]) >> 5, 8))
         else:
-            for bit in (2, 1, 0):
-                ones = min(metric[s] for s in range(8) if ((s ^ (s >> 1)) >> bit) & 1)
-                zeros = min(metric[s] for s in range(8) if not ((s ^ (s >> 1)) >> bit) & 1)
+            # Symbols whose d3i, d3i+1 and d3i+2 are 1 under the GSM/EDGE 8-PSK mapping
+            for one_symbols in ((0, 5, 6, 7), (0, 1, 2, 7), (0, 1, 4, 5)):
+                ones = min(metric[s] for s in one_symbols)
+                zeros = min(metric[s] for s in range(8) if s not in one_symbols)
                 values.append(cfe_model.saturate((ones - zeros) >> 5, 8))
     return values
 

@@ -99,17 +99,18 @@ module cfe_equalizer_soft (
         end
     end
 
-    // Gather the symbols whose Gray label bit is one, and those where it is zero; each set position
-    // has at most three sources over the label bits, and GMSK compares symbol 4 with symbol 0
-    // At most one of the bit flags is set, so each position is an AND-OR of its sources
-    assign one_set[0] = pass(bit_1, held[2]) | pass(bit_0, held[1]) | pass(!bit_1 && !bit_0, held[4]);
-    assign one_set[1] = pass(bit_2, held[5]) | pass(bit_1, held[3]) | pass(bit_0, held[2]) | pass(bit_none, held[4]);
-    assign one_set[2] = pass(bit_2, held[6]) | pass(bit_0, held[5]) | pass(!bit_2 && !bit_0, held[4]);
-    assign one_set[3] = pass(bit_2, held[7]) | pass(bit_1, held[5]) | pass(bit_0, held[6]) | pass(bit_none, held[4]);
-    assign zero_set[0] = held[0];
-    assign zero_set[1] = pass(bit_2 || bit_1, held[1]) | pass(bit_0, held[3]) | pass(bit_none, held[0]);
-    assign zero_set[2] = pass(bit_2, held[2]) | pass(bit_1, held[6]) | pass(bit_0, held[4]) | pass(bit_none, held[0]);
-    assign zero_set[3] = pass(bit_2, held[3]) | pass(bit_1 || bit_0, held[7]) | pass(bit_none, held[0]);
+    // Gather the symbols whose label bit is one, and those where it is zero, by GSM/EDGE's 8PSK symbol
+    // mapping: the first bit is one for symbols 0, 5, 6 and 7, the second for 0, 1, 2 and 7, the third
+    // for 0, 1, 4 and 5. GMSK compares symbol 4 with symbol 0. At most one of the bit flags is set,
+    // so each set position is an AND-OR of its sources
+    assign one_set[0] = pass(!bit_none, held[0]) | pass(bit_none, held[4]);
+    assign one_set[1] = pass(bit_2, held[5]) | pass(bit_1 || bit_0, held[1]) | pass(bit_none, held[4]);
+    assign one_set[2] = pass(bit_2, held[6]) | pass(bit_1, held[2]) | pass(bit_0 || bit_none, held[4]);
+    assign one_set[3] = pass(bit_2 || bit_1, held[7]) | pass(bit_0, held[5]) | pass(bit_none, held[4]);
+    assign zero_set[0] = pass(!bit_none, held[3]) | pass(bit_none, held[0]);
+    assign zero_set[1] = pass(bit_2 || bit_1, held[4]) | pass(bit_0, held[2]) | pass(bit_none, held[0]);
+    assign zero_set[2] = pass(bit_2, held[1]) | pass(bit_1, held[5]) | pass(bit_0, held[6]) | pass(bit_none, held[0]);
+    assign zero_set[3] = pass(bit_2, held[2]) | pass(bit_1, held[6]) | pass(bit_0, held[7]) | pass(bit_none, held[0]);
 
     // Take the smallest metric of each set from all six compares at once
     // The first smallest candidate is picked, and any tie gives the same value.
