@@ -363,14 +363,22 @@ low, since sign-off times the functional mode with both at 0.
      - ``ring_clk``
      - 12 ns
      - 11.54 ns
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - both
      - 12 ns
      - held at 0
+   * - ``test_mode``
+     - both
+     - held at 1
+     - held at 0
 
-Each budget is 30% of the chain clock's period. Only shift is constrained as
-a test mode. Capture, with ``test_mode`` high and ``scan_en`` low, has no
-constraints of its own, and the block comes without test patterns.
+Each budget is 30% of the chain clock's period. Shift mode leaves
+``scan_en`` live, so its paths to the scan muxes and to the clock gates'
+test enables are timed at 25 MHz at the slow and fast corners, and so is
+capture, with ``scan_en`` low, through the functional paths. ``test_mode``
+is held constant in both modes, so no path from it is timed. Set it before
+the first shift and hold it until the test ends, with both clocks stopped
+while it changes. The block comes without test patterns.
 ``make scan-shift`` (``scripts/scan_shift.py``) traces every chain in the
 final netlist and shifts a pattern through it in simulation, with every
 clock gate opened by its test enable. It passed on the layouts of runs r14,
