@@ -170,6 +170,10 @@ Requests that meet on a bank have these outcomes:
 * After a core reset ``smp_ready`` stays low until the configuration has been
   applied, and samples before the first ``smp_first`` are discarded.
 
+``smp_ready`` rises within 16 ``core_clk`` cycles after a bank is released,
+and, after a core reset, within 16 ``ring_clk`` cycles after the later of the
+two resets ends.
+
 Soft-bit port
 -------------
 
@@ -183,7 +187,8 @@ so a decoder that sees ``sb_first`` drops any unfinished burst.
 The output bank has one port, shared by the equalizer's writes and the
 port's reads. A write takes the cycle, and a read waits for the next free
 cycle. A burst's slot is not written again until all of its words have been
-taken, so a long ``sb_ready`` stall holds the next burst's start.
+taken. Bursts take the two slots in turn, so a long ``sb_ready`` stall holds
+the start of the second burst after the stalled one.
 
 Burst report
 ------------
@@ -217,11 +222,16 @@ A node takes a packet whose done bit is 0 and whose hop count is 0. It sets
 the done bit in byte 0 as it passes. A read replaces bytes 2 to 5 with the
 register's value. A write passes the bytes unchanged and writes the register
 once byte 5 has arrived, and a frame that falls before byte 5 writes nothing.
+A read takes the register's value at the ``ring_clk`` edge at which byte 1
+arrives, and a write acts at the edge at which byte 5 arrives.
 A packet with done 0 and a hop count above 0 leaves with its count one lower.
 A packet with done 1 passes unchanged. Bytes after byte 5 while the frame
-stays high pass unchanged, and so do bytes while the frame is low. A frame
-that is already high when a ring reset ends, or that rose during the reset,
-is passed unchanged to its end, and the next rise starts a packet.
+stays high pass unchanged, and so do bytes while the frame is low.
+
+While ``ring_rst_n`` is low the node passes every byte on unchanged, and
+takes no packet. A ring reset ends at the second ``ring_clk`` edge after
+``ring_rst_n`` rises, so a frame that rises before then is passed unchanged
+to its end, and one that rises at the third edge or later starts a packet.
 
 Reading an unlisted address gives 0, and writing it, or writing a read-only
 register, changes nothing, but the node still sets the done bit.
@@ -269,7 +279,11 @@ Ring registers
      - 15:0 snapshots that replaced an unread one, saturating; any write clears it
 
 ``STATUS`` and ``OFFSET`` are loaded together from each snapshot. ``NEW`` is
-set by the load and cleared by a read of ``STATUS``.
+set by the load and cleared by a read of ``STATUS``. A read clears ``NEW`` at
+its address byte, even if its frame then falls before byte 5. A snapshot
+loads within six ``ring_clk`` cycles after its burst's ``rpt_valid``, unless a
+ring reset drops it. A write to ``CONTROL`` or ``THRESHOLD`` reaches the core
+within ten ``ring_clk`` cycles after its byte 5.
 
 Requests that meet on a register have these outcomes:
 
@@ -294,7 +308,7 @@ Each reset must be held low for at least four ``ring_clk`` cycles. The effect
 of each is given in *Manosque-CFE specification*, section *Clocks, resets and
 modes*. In short, a core reset empties the block and closes the sample port
 until the configuration has been applied again, and a ring reset resets the
-registers while bursts go on.
+registers while bursts go on and the ring's bytes pass through.
 
 Scan
 ----

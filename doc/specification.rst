@@ -82,9 +82,12 @@ Symbols
 ~~~~~~~
 
 A GMSK symbol is a bit *b* with the value *a* = 1 - 2\ *b*. An 8PSK symbol is
-an index *s* from 0 to 7 with the point x(*s*) = exp(j pi *s* / 4), and
-carries the three bits of its Gray label *g* = *s* xor (*s* >> 1), most
-significant first. The tail symbols are *b* = 0 (GMSK) and *s* = 0 (8PSK).
+an index *s* from 0 to 7 with the point x(*s*) = exp(j pi *s* / 4), which is
+the symbol *l* = *s* of the GSM/EDGE 8-PSK modulation (3GPP TS 45.004,
+*Symbol mapping*). It carries the bits (d\ :sub:`3i`, d\ :sub:`3i+1`,
+d\ :sub:`3i+2`) that the mapping gives it: 111, 011, 010, 000, 001, 101, 100
+and 110 for *s* = 0 to 7. The tail symbols are *b* = 0 (GMSK) and *s* = 0
+(8PSK).
 
 The training sequence ``smp_tsc`` selects one of the eight standard 26-bit
 GSM training codes. A code bit *c* gives the training symbol *b* = *c*
@@ -316,7 +319,8 @@ follows the recorded decisions back to symbol 0. The detected symbol
   for GMSK and [*p*, tail, tail, tail] for 8PSK. For GMSK, survivor entries 0
   to 2 always equal the state's own bits.
 * A symbol without an observation has every branch metric 0, so each state's
-  decision is its lowest predecessor.
+  decision is the predecessor with the smallest path metric, ties to the
+  lowest *p*.
 * *v* conj(x(*s*)) for odd *s* is unturn(*v*) followed by (*s* >> 1)
   backward quarter turns.
 * Every round uses the window *d* chosen in the search.
@@ -362,7 +366,7 @@ round equalized with (not the refitted ones) and its detected symbols:
 * for each candidate symbol *σ*: *M*\ :sub:`σ` = sq10(*g*\ :sub:`0` - *h*\ :sub:`0` x(*σ*)) + sq10(*g*\ :sub:`1` - *h*\ :sub:`1` x(*σ*))
 
 For GMSK the value is *L* = *M*\ (*b* = 1) - *M*\ (*b* = 0). For 8PSK each of
-the three label bits, most significant first, has *L* = min *M* over the
+the three bits of *Symbols*, d\ :sub:`3i` first, has *L* = min *M* over the
 symbols whose bit is 1 minus min *M* over those whose bit is 0. The soft
 value is sat_8(*L* >>> 5), so a positive value favours a 0 bit. Sample
 indices stay within 2 to 146, so no guard sample is used.
@@ -643,7 +647,8 @@ cycles. Each round needs the previous round's decisions and offset, so rounds
 never overlap.
 
 The throughput figure ``burst_cycles`` is the number of core cycles from the
-capture of a burst's last sample to its burst report, with three rounds run.
+later of the capture of a burst's last sample and the previous burst's
+report to its burst report, with three rounds run.
 The limit is 12,000. The bench's sustained workload prints
 ``FIGURE burst_cycles N`` with the largest value over its bursts.
 
@@ -683,10 +688,13 @@ samples until one with ``smp_first``. The ring registers keep their values,
 and the ring sends its whole configuration again.
 
 *Ring reset* returns the ring registers to their reset values, clears the
-status, and drops any snapshot waiting to cross. The core goes on with the
-configuration that it last applied. Once the reset ends, the ring sends its
-(reset) configuration again, and the core applies it at the next gap between
-bursts. The sample port stays open.
+status, and drops any snapshot waiting to cross. The snapshot of a burst
+that finishes while ``ring_rst_n`` is low is dropped, and so may be one that
+finishes up to three ``ring_clk`` cycles after it rises. While in reset the
+ring node passes every byte on unchanged and takes no packet. The core goes
+on with the configuration that it last applied. Once the reset ends, the
+ring sends its (reset) configuration again, and the core applies it at the
+next gap between bursts. The sample port stays open.
 
 Crossings
 ---------
