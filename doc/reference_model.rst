@@ -167,20 +167,21 @@ Results
 
 All figures below come from one run of::
 
-    python3 model/evaluate.py --out build/eval6b/evaluation.json
+    python3 model/evaluate.py --out build/eval12/evaluation.json
 
 with its defaults (seed 2024, 30 bursts a point), on the model of commit
-c214ae6 (``model/cfe_model.py`` and ``model/burst.py`` with ``LANES`` = 6)
+1780487 (``model/cfe_model.py`` and ``model/burst.py`` with ``LANES`` = 6)
 and the ``model/evaluate.py`` committed with this text, whose winner sweep
 takes the nearest of the six lanes. ``--out`` names the JSON file
 (``build/model/evaluation.json`` when it is left out). The run prints every
 table, writes the figures and the winner, offset error, rounds and
-detected-bit errors of every burst to that file, and took 24 s, 37 ms a
+detected-bit errors of every burst to that file, and took 31 s, 48 ms a
 burst for the 480 bursts that it runs through the search and the rounds.
 Unless stated otherwise the bursts use ``CONTROL`` = 0, ``THRESHOLD`` =
 0x800 (the reset value), an RMS level of 450 and a silent guard, and the
 offset is drawn uniformly from -1200 to +900 Hz.
-Bits are counted over the 116 (GMSK) or 348 (8PSK) data bits of each burst.
+Bits are counted over the 116 (GMSK) or 348 (8PSK) data bits of each burst,
+with each 8PSK symbol's bits by the GSM/EDGE symbol mapping.
 A soft value's sign counts as a 1 bit when it is negative.
 
 The six lanes lie at -1000 to +250 Hz in steps of 250 Hz. A burst above
@@ -201,9 +202,9 @@ GMSK        18        30      1.72e-03      0 (of 3480)    0 (of 3480)
 GMSK        24        30      4.02e-03      0 (of 3480)    0 (of 3480)
 GMSK        30        30      2.87e-04      0 (of 3480)    0 (of 3480)
 8PSK        12        30      1.75e-01      1.68e-01       1.66e-01
-8PSK        18        30      6.97e-02      5.15e-02       5.08e-02
-8PSK        24        30      8.15e-02      7.29e-02       7.39e-02
-8PSK        30        30      7.45e-02      6.53e-02       6.49e-02
+8PSK        18        30      6.99e-02      5.19e-02       5.11e-02
+8PSK        24        30      8.25e-02      7.54e-02       7.59e-02
+8PSK        30        30      7.36e-02      6.53e-02       6.49e-02
 ==========  ========  ======  ============  =============  ===========
 
 GMSK is detected without error at every SNR, and the later rounds remove
@@ -228,19 +229,19 @@ GMSK        120     +0.8       18.5         6.1              98%           0    
 Every GMSK burst ends within 100 Hz, including the 33 that lane 5 wins, and
 most converge in round 2. 47 of the 8PSK bursts end more than 100 Hz off
 (23 of 30 at 12 dB, 9 at 18 dB, 8 at 24 dB and 7 at 30 dB), and they hold
-85% of the 3739 detected-bit errors. 36 of them finish after one round,
+85% of the 3767 detected-bit errors. 36 of them finish after one round,
 because the update measured on their wrongly detected symbols stays within
 ``THRESHOLD``. The rounds do not pull such a burst in, so an 8PSK burst
 depends on the search landing close to its offset.
 
 Lane 5 wins 20 of these 47 bursts, and 17 of them report an offset 147 to
 589 Hz below the true one, as a burst above the top lane does. They are 12
-of the 15 bursts that end beyond 100 Hz at 24 and 30 dB and hold 470 of the
-761 and 476 of the 682 detected-bit errors there, which is why the 8PSK
+of the 15 bursts that end beyond 100 Hz at 24 and 30 dB and hold 486 of the
+787 and 480 of the 682 detected-bit errors there, which is why the 8PSK
 error rate stops falling above 18 dB.
 
 The GMSK spread of 18.5 Hz is set by the threshold. A second run with
-``python3 model/evaluate.py --threshold 0x200 --out build/eval6b/t/evaluation.json``
+``python3 model/evaluate.py --threshold 0x200 --out build/eval12/t/evaluation.json``
 gives GMSK rounds of 5 / 55 / 60 and a GMSK spread of 15.5 Hz, while 46 of
 the 8PSK bursts still end beyond 100 Hz. Only 12 of them finish after one
 round, so the lower threshold runs more rounds on the others without
@@ -308,7 +309,7 @@ Channel   SNR (dB)  Bursts  Round 1 bits  Detected bits  Soft signs
 flat      20        30      3.42e-02      8.91e-03       8.91e-03
 flat      25        30      1.17e-02      3.54e-03       3.54e-03
 flat      30        30      1.05e-03      2.87e-04       2.87e-04
-two-path  20        30      5.95e-02      4.42e-02       4.42e-02
+two-path  20        30      5.97e-02      4.43e-02       4.43e-02
 two-path  25        30      2.21e-02      9.00e-03       9.00e-03
 two-path  30        30      6.03e-03      6.61e-03       6.61e-03
 ========  ========  ======  ============  =============  ==========
