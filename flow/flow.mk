@@ -174,6 +174,18 @@ compare-reserve: $(FLOW_BUILD)/6_final.odb flow/compare_reserve.tcl constraints/
 	cd $(CURDIR) && RESERVE_SPEF=$(RESERVE_SPEF) timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -threads $(THREADS) -exit \
 	  -log $(FLOW_BUILD)/reports/compare_reserve.log flow/compare_reserve.tcl
 
+# Scan enable paths in shift mode at the slow and fast corners, on sign-off's extracted parasitics, one corner a run
+SCAN_SPEF_DIR ?= build/signoff/cfe/parasitics
+SCAN_SDC ?= constraints/cfe_shift.sdc
+.PHONY: scan-enable-report
+scan-enable-report: $(FLOW_BUILD)/6_final.odb flow/scan_enable.tcl constraints/cfe_shift.sdc constraints/cfe_ports.sdc
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  cd $(CURDIR) && SCAN_CORNER=$$corner SCAN_SPEF=$(SCAN_SPEF_DIR)/$$corner.spef SCAN_SDC=$(SCAN_SDC) \
+	    timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -threads $(THREADS) -exit \
+	    -log $(FLOW_BUILD)/reports/scan_enable_$$corner.log flow/scan_enable.tcl || exit 1; \
+	done
+	grep -h "^scan_enable:" $(FLOW_BUILD)/reports/scan_enable_slow_1p08V_125C.log $(FLOW_BUILD)/reports/scan_enable_fast_1p32V_m40C.log
+
 .PHONY: final-timing
 final-timing: $(FLOW_BUILD)/reports/6_final_timing.txt
 

@@ -14,7 +14,7 @@ MAKE="${MAKE:-make}"
 logs=build/signoff_logs
 mkdir -p "$logs"
 
-a0_steps=(signoff power-split final-timing floorplan scan-shift four-state clock-report tm2 fill-coupling)
+a0_steps=(signoff power-split final-timing floorplan scan-shift four-state clock-report scan-enable tm2 fill-coupling)
 a1_steps=(a1-layout signoff-a1 a1-checks)
 for name in "${a0_steps[@]}" "${a1_steps[@]}"; do
     rm -f "$logs/$name.log" "$logs/$name.result"
@@ -51,6 +51,7 @@ half=$(( SIGNOFF_CORES > 1 ? SIGNOFF_CORES / 2 : 1 ))
     run_step scan-shift "$MAKE" --no-print-directory scan-shift
     run_step four-state "$MAKE" --no-print-directory four-state
     run_step clock-report "$MAKE" --no-print-directory clock-report CLOCK_SPEF='build/signoff/cfe/parasitics/{corner}.spef'
+    run_step scan-enable "$MAKE" --no-print-directory scan-enable-report
     run_step tm2 "$MAKE" --no-print-directory tm2-check
     run_step fill-coupling "$MAKE" --no-print-directory fill-coupling
 ) &

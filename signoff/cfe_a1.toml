@@ -53,6 +53,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis; functional mode holds both test inputs low"
 
+# Directed ring reset test: a frame for another node across a ring reset, and one starting at each of the
+# first four ring_clk edges after the release, which the locked bench's traffic keeps clear of
+[[extra_bench]]
+top = "ring_reset_tb"
+files = ["tests/ring_reset/ring_reset_tb.sv"]
+plusargs = [""]
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -15,22 +15,12 @@ import burst  # noqa: E402
 # Symbol l of each bit triple (d3i, d3i+1, d3i+2), by GSM/EDGE's 8-PSK symbol mapping (3GPP TS 45.004, Symbol mapping)
 GRAY_SYMBOL = {0b111: 0, 0b011: 1, 0b010: 2, 0b000: 3, 0b001: 4, 0b101: 5, 0b100: 6, 0b110: 7}
 
-# Training codes, bit 0 first (Manosque-CFE specification, Symbols)
-TRAINING_CODES = [
-    "00100101110000100010010111",
-    "00101101110111100010110111",
-    "01000011101110100100001110",
-    "01000111101101000100011110",
-    "00011010111001000001101011",
-    "01001110101100000100111010",
-    "10100111110110001010011111",
-    "11101111000100101110111100",
-]
-
-BURST_SAMPLES = 156
-EQUALIZED_SYMBOLS = 148
-TRAINING_START = 61
-DATA_SYMBOLS = list(range(3, 61)) + list(range(87, 145))
+# Take the training codes and the burst layout from the model, and only the bit mapping from the table above
+TRAINING_CODES = burst.cfe_model.TRAINING_CODES
+BURST_SAMPLES = burst.cfe_model.BURST_SAMPLES
+EQUALIZED_SYMBOLS = burst.cfe_model.EQUALIZED_SYMBOLS
+TRAINING_START = burst.cfe_model.TRAINING_START
+DATA_SYMBOLS = list(burst.cfe_model.DATA_SYMBOLS)
 VALUES_PER_BURST = 3 * len(DATA_SYMBOLS)
 FIRST_ID = 17
 

@@ -4,7 +4,6 @@
 
 module ring_reset_tb;
 
-    localparam int     LANES       = 6;
     localparam longint RING_PERIOD = 38460;
     localparam longint CORE_PERIOD = 7211;
     localparam longint CORE_HIGH   = 3605;
@@ -62,9 +61,7 @@ module ring_reset_tb;
     logic [8:0]  scan_in       = 9'd0;
     logic [8:0]  scan_out;
 
-    cfe #(
-        .LANES (LANES)
-    ) u_cfe (
+    cfe dut (
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),
         .ring_clk       (ring_clk),
@@ -304,6 +301,7 @@ module ring_reset_tb;
     initial begin
         #(CASES * (CYCLES + 4) * RING_PERIOD + 100 * RING_PERIOD);
         $display("FAIL ring_reset: time-out at %0t ps", $time);
+        $display("BENCH FAIL: watchdog");
         $fatal(1);
     end
 
@@ -328,9 +326,11 @@ module ring_reset_tb;
         $display("ring reset test: %0d passed, %0d failed of %0d cases", passed, failed, CASES);
         if (passed == CASES && failed == 0) begin
             $display("PASS ring_reset");
+            $display("BENCH PASS");
             $finish;
         end else begin
             $display("FAIL ring_reset");
+            $display("BENCH FAIL: %0d of %0d cases failed", failed, CASES);
             $fatal(1);
         end
     end
