@@ -9,7 +9,7 @@ of each burst to AFC. It runs on two asynchronous clocks and holds ten
 outline of about 2215 x 1244 um, which the LEF abstract gives exactly. You
 reach its registers over the register ring. The block is one node of the
 ring, addressed by its position, and passes every byte on after one
-``ring_clk`` cycle.
+``ring_clk`` cycle, in a ring reset too.
 
 Port meanings are in *Manosque-CFE interface*. The sign-off state of the
 block is given in the README.
@@ -310,7 +310,7 @@ crossing handshakes clear.
      - aborts the burst in progress, empties the capture and output banks, drops ``sb_valid`` and holds ``smp_ready`` low until the configuration has been applied again
    * - ``ring_rst_n``
      - 154 ns (four ``ring_clk`` cycles)
-     - returns the ring registers to their reset values and clears the status, while bursts go on with the configuration last applied
+     - returns the ring registers to their reset values and clears the status, while bursts go on with the configuration last applied and the ring's bytes pass through unchanged
 
 A core reset keeps the ring registers. After a ring reset, write
 ``CONTROL`` and ``THRESHOLD`` again if you use values other than their reset

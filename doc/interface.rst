@@ -184,6 +184,11 @@ A finished burst's words are sent in order, ``sb_first`` on the first and
 the order they finish. After a core reset the next word sent is a first word,
 so a decoder that sees ``sb_first`` drops any unfinished burst.
 
+Each soft value is a signed byte, and a negative value favours a 1 bit. The
+values follow the data symbols in order, one for each GMSK symbol and three
+for each 8PSK symbol, d\ :sub:`3i` first, with the bits of the GSM/EDGE
+8-PSK symbol mapping (*Manosque-CFE specification*, section *Soft values*).
+
 The output bank has one port, shared by the equalizer's writes and the
 port's reads. A write takes the cycle, and a read waits for the next free
 cycle. A burst's slot is not written again until all of its words have been
