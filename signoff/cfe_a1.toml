@@ -121,6 +121,14 @@ scheme = "synchroniser"
 from = ["u_ring.cfg_request", "u_ring.snap_acknowledge", "u_ring_link.cfg_acknowledge", "u_ring_link.snap_request"]
 reason = "toggles of the configuration and snapshot handshakes, each taken through three cfe_sync stages in the other clock"
 
+# Shift mode leaves scan_en live, so the functional paths are searched there too. Test mode bypasses the
+# reset synchronizers, and the tester holds both reset ports as static controls through a test.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses cfe_reset_sync, so each reset port reaches the flops and the logic that takes the reset level directly; the tester drives both ports as held controls, changed only with the clocks stopped"
+
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
