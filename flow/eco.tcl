@@ -4,11 +4,18 @@
 set eco_input $::env(ECO_INPUT)
 set eco_output $::env(ECO_OUTPUT)
 set input_db $::env(FLOW_BUILD)/$eco_input.odb
-set sdc_file constraints/cfe_flow.sdc
-set with_fast_corner 1
+set hold_round [expr {[info exists ::env(ECO_SETUP)] && !$::env(ECO_SETUP)}]
+if {$hold_round} {
+    set fast_corner_only 1
+} else {
+    set sdc_file constraints/cfe_flow.sdc
+    set with_fast_corner 1
+}
 set ::clock_tree_built 1
 source flow/load.tcl
-set_propagated_clock [all_clocks]
+if {!$hold_round} {
+    set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 set reports $build/reports
 hold_sram_edge_nets 1
@@ -45,11 +52,23 @@ global_route -start_incremental
 
 # Time the routed wires with the extraction corners of sign-off
 proc read_extracted {} {
-    global build eco_input
+    global build eco_input hold_round
+    if {$hold_round} {
+        read_spef $build/$eco_input.fast_1p32V_m40C.spef
+        return
+    }
     read_spef -corner slow $build/$eco_input.slow_1p08V_125C.spef
     read_spef -corner fast $build/$eco_input.fast_1p32V_m40C.spef
 }
 read_extracted
+
+# Read a hold round's constraints after the extraction, so that the port budgets count from the register nearest the
+# extracted mean clock arrival, as in sign-off; read before it, the reference of run r30's layout put scan_in[6]'s
+# hold 0.045 ns above sign-off's reading
+if {$hold_round} {
+    read_sdc constraints/cfe_flow.sdc
+    set_propagated_clock [all_clocks]
+}
 report_step "routed, before the change"
 
 # Find the nets that extraction left partly annotated, to route them again
@@ -124,27 +143,41 @@ proc try_repair {label args} {
 # Setup is repaired to 0.2 ns of margin, because the grounded metal fill took up to 0.126 ns from the worst
 # endpoints of run r25's layout (run r26), which sign-off's extraction does not see
 try_repair "repair_design" repair_design
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-set start_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-for {set pass 1} {$pass <= 4} {incr pass} {
-    try_repair "setup repair $pass" repair_timing -setup -setup_margin 0.2 -max_passes 3 -repair_tns 100
-    read_extracted
-    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    puts "eco: setup pass $pass, worst slack [format %.3f $worst] ns with the SPEF read again"
-    if {$worst >= 0} {
-        break
+
+# A hold round (ECO_SETUP=0) repairs hold alone at the fast corner, on the extraction of the last setup round.
+# In run r30 the second setup round kept the first round's database as it was, without its hold repair, and a scan
+# input was left at -0.012 ns of hold at the fast corner.
+if {$hold_round} {
+    set hold_start [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "eco: hold round, worst hold slack [format %.3f $hold_start] ns"
+    if {$hold_start >= 0.03 && [llength $partial] == 0} {
+        puts "eco: hold is met with margin, so the round keeps $eco_input as it is"
+        exec cp -L $input_db $build/$eco_output.odb
+        exit
     }
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set start_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        try_repair "setup repair $pass" repair_timing -setup -setup_margin 0.2 -max_passes 3 -repair_tns 100
+        read_extracted
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        puts "eco: setup pass $pass, worst slack [format %.3f $worst] ns with the SPEF read again"
+        if {$worst >= 0} {
+            break
+        }
+    }
+    # Keep the round's changes only where they gain setup in that view or a net must be routed again: in run r19 the
+    # second round's passes read -0.364 to -0.458 ns from -0.356, and the round ended 0.26 ns worse once routed
+    if {$worst <= $start_slack && [llength $partial] == 0} {
+        puts "eco: setup passes end at [format %.3f $worst] ns from [format %.3f $start_slack], so the round keeps $eco_input as it is"
+        exec cp -L $input_db $build/$eco_output.odb
+        exit
+    }
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
 }
-# Keep the round's changes only where they gain setup in that view or a net must be routed again: in run r19 the
-# second round's passes read -0.364 to -0.458 ns from -0.356, and the round ended 0.26 ns worse once routed
-if {$worst <= $start_slack && [llength $partial] == 0} {
-    puts "eco: setup passes end at [format %.3f $worst] ns from [format %.3f $start_slack], so the round keeps $eco_input as it is"
-    exec cp -L $input_db $build/$eco_output.odb
-    exit
-}
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 try_repair "hold repair" repair_timing -hold -hold_margin 0.03
 
 # Give every spare cell on a partly annotated tie net a tie cell of its own, after repair, which leaves the split

@@ -1,6 +1,6 @@
 # Metal fill and final views of cfe
 
-set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_4_eco"}]
+set final_input [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_5_hold"}]
 set input_db $::env(FLOW_BUILD)/$final_input.odb
 source flow/load.tcl
 

@@ -106,7 +106,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_1_tree.odb flow/cts_taps.tcl flow/load.
 # Routing, with more threads, since detailed routing is most of the run
 ROUTE_THREADS ?= 8
 route: $(FLOW_BUILD)/5_route.odb
-eco: $(FLOW_BUILD)/5_4_eco.odb
+eco: $(FLOW_BUILD)/5_5_hold.odb
 
 $(FLOW_BUILD)/5_route.odb: private THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl flow/load.tcl constraints/cfe_flow.sdc
@@ -126,6 +126,11 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.slow_
 $(FLOW_BUILD)/5_4_eco.odb: private THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow_1p08V_125C.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
 	export ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco; $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_4_eco.log flow/eco.tcl
+
+# A hold round on the last setup round's extraction, which a round that keeps its input does not repair
+$(FLOW_BUILD)/5_5_hold.odb: private THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/5_5_hold.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.slow_1p08V_125C.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
+	export ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_hold ECO_SETUP=0; $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_5_hold.log flow/eco.tcl
 
 # Timing of a stage in functional mode with extracted parasitics, and the skew of its worst setup paths
 $(FLOW_BUILD)/reports/%_timing.txt: $(FLOW_BUILD)/%.odb $(FLOW_BUILD)/%.slow_1p08V_125C.spef flow/report_stage.tcl flow/path_skew.py flow/load.tcl constraints/cfe_func.sdc
@@ -195,7 +200,7 @@ final: $(FLOW_BUILD)/6_final.gds
 $(FLOW_BUILD)/fill.json: flow/fill_rules.py
 	python3 flow/fill_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $@
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/fill.json flow/final.tcl flow/load.tcl
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_5_hold.odb $(FLOW_BUILD)/fill.json flow/final.tcl flow/load.tcl
 	$(RUN_OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb flow/gds.sh scripts/gds_fill.py

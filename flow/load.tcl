@@ -8,7 +8,12 @@ set_thread_count $::env(THREADS)
 read_db $input_db
 
 # Slow views alone up to placement, then the fast corner too, for hold
-if {[info exists with_fast_corner]} {
+# A hold round loads the fast views alone, since with both corners loaded the fast corner's hold read 0.045 ns
+# above a session of its own on run r30's layout and hid a miss of 0.012 ns
+if {[info exists fast_corner_only]} {
+    read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+} elseif {[info exists with_fast_corner]} {
     define_corners slow fast
     # The SRAM's fast view is characterized at -55 C, the cells' at -40 C
     foreach {corner cells sram} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
@@ -50,7 +55,9 @@ proc set_extracted_rc {corner scale} {
     set_wire_rc {*}$corner_args -signal -resistance 2.07259e-3 -capacitance [expr {1.76e-4 * $scale}]
     set_wire_rc {*}$corner_args -clock -resistance 6.0e-4 -capacitance [expr {1.76e-4 * $scale}]
 }
-if {[info exists with_fast_corner]} {
+if {[info exists fast_corner_only]} {
+    set_extracted_rc "" 0.88
+} elseif {[info exists with_fast_corner]} {
     set_extracted_rc slow 1.12
     set_extracted_rc fast 0.88
 } else {
