@@ -298,3 +298,21 @@ release 1.1's sign-off run, written by ``signoff run --record`` (run r29, A0 and
      - 0
      - 0 router markers, DRC, LVS and antennas clean
      - 66.1% placed, 1,278,602 um2 cells; 33.24 mW
+   * - r30 ring reset, 8PSK bit mapping and ``scan_en`` in shift: ``make signoff`` from a clean clone
+     - ``3f98c80``
+     - GDS, sign-off of A0 and A1 (both SIGNOFF FAIL: crossings in shift mode, hold), own checks (clock report failed)
+     - +0.159 (sign-off, slow corner)
+     - 0
+     - -0.012 (fast corner)
+     - 0
+     - 0 router markers, DRC, LVS and antennas clean
+     - 66.1% placed, 1,277,601 um2 cells; 33.13 mW
+   * - r31 hold round on r30's database
+     - ``3f98c80``, flow of ``3be83be``
+     - hold round, GDS, sign-off of A0 (every check but record passed); no A1, no own checks
+     - +0.159 (sign-off, slow corner)
+     - 0
+     - +0.034 (fast corner)
+     - 0
+     - 0 router markers, DRC, LVS and antennas clean
+     - 66.1% placed, 1,277,650 um2 cells; 33.13 mW
