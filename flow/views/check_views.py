@@ -10,7 +10,8 @@ import klayout.db as kdb
 from openroad import Tech
 
 CORNERS = {"slow_1p08V_125C": 1.12, "typ_1p20V_25C": 1.0, "fast_1p32V_m40C": 0.88}
-MODES = {"func": "0", "shift": "1"}
+# Each mode's case analysis on the test inputs; None: a live input, under no case analysis
+MODES = {"func": {"scan_en": "0", "test_mode": "0"}, "shift": {"scan_en": None, "test_mode": "1"}}
 CLOCKS = {"core_clk", "ring_clk"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -225,14 +226,14 @@ for name, supplies in (("cfe.v", set()), ("cfe_pg.v", set(SUPPLIES))):
            else f"ports differ: missing {some(buses | supplies - listed)}, extra {some(listed - buses - supplies)}")
 
 # Mode constraints: read on the netlist, both clocks, the mode's case analysis
-for mode, value in MODES.items():
+for mode, expected in MODES.items():
     lines, complaints = read_sta(mode)
     clocks = {line.split()[2] for line in lines if line.startswith(f"CLOCK {mode} ")}
     text = (views / f"cfe_{mode}.sdc").read_text()
-    cases = {port: re.search(rf"set_case_analysis\s+(\S+)\s+\[get_ports \{{?{port}\}}?\]", text) for port in ("scan_en", "test_mode")}
+    cases = {port: re.search(rf"set_case_analysis\s+(\S+)\s+\[get_ports \{{?{port}\}}?\]", text) for port in expected}
     held = {port: match.group(1) if match else None for port, match in cases.items()}
-    report(f"sdc {mode}", not complaints and clocks == CLOCKS and all(held_value == value for held_value in held.values()),
-           (some(complaints) + "; " if complaints else "") + f"clocks {sorted(clocks)}, case analysis {held}")
+    report(f"sdc {mode}", not complaints and clocks == CLOCKS and held == expected,
+           (some(complaints) + "; " if complaints else "") + f"clocks {sorted(clocks)}, case analysis {held}, expected {expected}")
 
 if failed:
     print(f"views: FAIL, {len(failed)} checks failed: {', '.join(failed)}", flush=True)

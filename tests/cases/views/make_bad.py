@@ -42,7 +42,7 @@ def move_supply(text):
 @case("lef_stock_obstructions", "cfe.lef", [f"lef obstruction Metal{n}" for n in range(1, 6)])
 def stock_obstructions(text):
     # The stock abstract stops at the wiring's extent, short of the GDS fill along the north edge
-    return edit(text, r"^(     RECT  0 0 2215\.68 )1243\.62 ;", r"\g<1>1232.91 ;", count=6)
+    return edit(text, r"^(     RECT  0 0 [0-9.]+ )1243\.62 ;", r"\g<1>1232.91 ;", count=6)
 
 
 @case("lef_not_lef", "cfe.lef", ["lef read"])
@@ -91,6 +91,11 @@ def drop_netlist_port(text):
 @case("sdc_func_from_shift", "cfe_func.sdc", ["sdc func"])
 def shift_as_func(text):
     return (good / "cfe_shift.sdc").read_text()
+
+
+@case("sdc_shift_scan_en_held", "cfe_shift.sdc", ["sdc shift"])
+def hold_scan_en(text):
+    return edit(text, r"^(set_case_analysis 1 \[get_ports \{?test_mode\}?\])$", "\\1\nset_case_analysis 1 [get_ports scan_en]")
 
 
 @case("gds_topmetal2", "cfe.gds", ["gds TopMetal2"])
