@@ -5,7 +5,7 @@ Manosque-CFE integration notes
 spine, delivered as a hard block in IHP SG13G2. It takes bursts from the
 channel filter, and hands their soft bits to the channel decoder and a report
 of each burst to AFC. It runs on two asynchronous clocks and holds ten
-256 x 32 single-port SRAMs and about 97,000 placed cells (run r29) in an
+256 x 32 single-port SRAMs and about 97,000 placed cells (run r32) in an
 outline of about 2215 x 1244 um, which the LEF abstract gives exactly. You
 reach its registers over the register ring. The block is one node of the
 ring, addressed by its position, and passes every byte on after one
@@ -148,13 +148,13 @@ each ``VSS`` strap 75 um above a ``VDD`` one. That gives 344 ``VDD`` and
 If your straps lie farther apart than 150 um, the drop must be analysed
 again with your own feed points.
 
-Release 1.1 draws 33.24 mW on the bench's workload (functional mode,
-typical corner, sign-off's power of run r29), 10.43 mW of it in the clock
-tree and gates; budget your supply for that figure. Release 1.0 drew 61.04
-mW on the same workload (run r25). The clock gates of release 1.1 close for
-the phases of a burst in which their registers hold, so its draw follows
-the burst's phases more than 1.0's did; the figure above is the mean over
-the bench's workload.
+The block draws 33.13 mW on the bench's workload (functional mode,
+typical corner, sign-off's power of run r32), 10.52 mW of it in the clock
+tree and gates; budget your supply for that figure. Release 1.1 drew
+33.24 mW (run r29) and release 1.0 61.04 mW (run r25) on the same workload.
+The clock gates close for the phases of a burst in which their registers
+hold, so the draw follows the burst's phases more than release 1.0's did;
+the figure above is the mean over the bench's workload.
 
 Keep the kit rule TM2.bR between your TopMetal2 lines over the block.
 Where a line is wider than 5.0 um and runs beside another for more than
@@ -195,7 +195,7 @@ Give the tree builder the figures below as the insertion delay of the two
 clock pins. The Liberty views already hold this delay in their arcs, so
 chip-level timing needs nothing from the table.
 
-.. list-table:: Insertion delay to the register clock pins in ns, run r29
+.. list-table:: Insertion delay to the register clock pins in ns, run r32
    :header-rows: 1
 
    * - Corner
@@ -206,52 +206,52 @@ chip-level timing needs nothing from the table.
      - Mean, sign-off run
    * - slow_1p08V_125C
      - ``core_clk``
-     - 2.892
-     - 3.263
-     - 3.549
-     - 3.263
+     - 2.850
+     - 3.330
+     - 3.526
+     - 3.330
    * - slow_1p08V_125C
      - ``ring_clk``
-     - 0.676
-     - 0.690
-     - 0.708
-     - 0.690
+     - 0.663
+     - 0.674
+     - 0.681
+     - 0.674
    * - typ_1p20V_25C
      - ``core_clk``
-     - 1.807
-     - 2.024
-     - 2.209
-     - 2.024
+     - 1.780
+     - 2.071
+     - 2.190
+     - 2.071
    * - typ_1p20V_25C
      - ``ring_clk``
+     - 0.406
      - 0.414
-     - 0.422
-     - 0.434
-     - 0.422
+     - 0.418
+     - 0.414
    * - fast_1p32V_m40C
      - ``core_clk``
-     - 1.191
-     - 1.334
-     - 1.466
-     - 1.334
+     - 1.188
+     - 1.368
+     - 1.457
+     - 1.368
    * - fast_1p32V_m40C
      - ``ring_clk``
-     - 0.262
-     - 0.267
-     - 0.274
-     - 0.267
+     - 0.257
+     - 0.263
+     - 0.266
+     - 0.263
 
-The minimum, mean and maximum come from the clock report of run r29
+The minimum, mean and maximum come from the clock report of run r32
 (``make clock-report`` with ``CLOCK_SPEF`` naming the sign-off run's SPEF of
 each corner) over 6,724 ``core_clk`` and 155 ``ring_clk`` registers, and are
 the same in both modes. The last column is the mean arrival that the sign-off
 run itself reports for each corner. The SRAMs are clocked 0.4 to 0.7 ns ahead
-of their port flops by design and are not counted here; in run r29 one of the
+of their port flops by design and are not counted here; in run r32 one of the
 ten leads lies outside that window after routing (the output bank's SRAM at
-0.384 ns at the slow corner). At the slow corner ``core_clk``'s registers
-spread over 0.657 ns, and the port registers lie within 0.259 ns of the mean.
+0.393 ns at the slow corner). At the slow corner ``core_clk``'s registers
+spread over 0.675 ns, and the port registers lie within 0.480 ns of the mean.
 In release 1.0 (run r21's tree) the mean was 2.659 ns at the slow corner:
-release 1.1's gated tree is deeper, so allow 0.60 ns more at the slow corner, 0.34 ns at typical and 0.20 ns at
+the gated tree is deeper, so allow 0.67 ns more at the slow corner, 0.39 ns at typical and 0.23 ns at
 the fast corner.
 
 Port timing
@@ -325,7 +325,7 @@ chain crosses from one clock domain to the other or ends on a synchronizer's
 first stage. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, without
 inversion.
 
-.. list-table:: Scan chains, lengths from run r29
+.. list-table:: Scan chains, lengths from run r32
    :header-rows: 1
 
    * - Chains
@@ -375,8 +375,8 @@ low, since sign-off times the functional mode with both at 0.
 Each budget is 30% of the chain clock's period. Shift mode leaves
 ``scan_en`` live, so its paths to the scan muxes and to the clock gates'
 test enables are timed at 25 MHz at the slow and fast corners, and so is
-capture, with ``scan_en`` low, through the functional paths. In run r30 the
-budget left setup +21.347 ns at the slow corner and hold +0.281 ns at the
+capture, with ``scan_en`` low, through the functional paths. In run r32 the
+budget left setup +21.351 ns at the slow corner and hold +0.282 ns at the
 fast corner, over 6,897 endpoints (``make scan-enable-report``). ``test_mode``
 is held constant in both modes, so no path from it is timed. Set it before
 the first shift and hold it until the test ends, with both clocks stopped
@@ -384,7 +384,7 @@ while it changes. The block comes without test patterns.
 ``make scan-shift`` (``scripts/scan_shift.py``) traces every chain in the
 final netlist and shifts a pattern through it in simulation, with every
 clock gate opened by its test enable. It passed on the layouts of runs r14,
-r19, r21 and r29, the last with the lengths above.
+r19, r21, r29 and r32, the last with the lengths above.
 
 Timing views
 ------------
@@ -408,7 +408,7 @@ the build folder. They are built, not kept in the repository.
    * - SPEF
      - extracted parasitics at each corner below
    * - SDC
-     - one file for each mode, functional (``scan_en`` and ``test_mode`` at 0) and scan shift (both at 1, both clocks at 40 ns)
+     - one file for each mode, functional (``scan_en`` and ``test_mode`` at 0) and shift (``test_mode`` at 1, ``scan_en`` live, both clocks at 40 ns)
 
 .. list-table:: Corners
    :header-rows: 1
@@ -445,14 +445,14 @@ own drivers and wires are timed at the chip level.
 
 The SPEF is extracted from the final database. The density fill added to the
 GDS (see below) stands 1.0 um from drawn shapes on Metal4 and Metal5 and
-0.42 um on the layers below (run r29), and is not in that database, so its coupling is
+0.42 um on the layers below (run r32), and is not in that database, so its coupling is
 in neither the SPEF nor the Liberty views. ``make fill-coupling`` measured
-it on run r29 with the fill grounded, which bounds it from above: the GDS
-fill adds 4.7% of wire capacitance and takes the worst setup slack at the
-slow corner from +0.112 to +0.066 ns; with the database's own fill grounded
-as well, 6.8% and +0.054 ns (release 1.0, runs r21 and r25: 7.3% and 9.1%, down to
--0.021 ns). The fill costs at most 0.203 ns on any of the 20 worst setup
-endpoints. Allow about 0.2 ns of margin on paths through the block's ports.
+it on run r32 with the fill grounded, which bounds it from above: the GDS
+fill adds 4.8% of wire capacitance and takes the worst setup slack at the
+slow corner from +0.159 to +0.002 ns; with the database's own fill grounded
+as well, 6.9% and -0.070 ns on two endpoints inside the block (release 1.1,
+run r29: +0.066 and +0.054 ns). The fill costs at most 0.229 ns on any of the 20 worst setup
+endpoints. Allow about 0.23 ns of margin on paths through the block's ports.
 
 Density rules left to the chip
 ------------------------------
@@ -523,7 +523,7 @@ metal-only changes. Two of them serve Respin A1, ``spare_compare`` beside
 the winner compare and ``spare_ring`` beside the ring node. The table below
 gives the spare cells that A1 uses and those left over, by group and kind.
 It is generated from A1's database by ``scripts/spare_note.py``, so
-regenerate it rather than edit it. The table below comes from run r29's
+regenerate it rather than edit it. The table below comes from run r32's
 A1 database (``make a1-spare-note``).
 
 .. include:: spare_note.rst
@@ -546,9 +546,9 @@ layers, so its outline, pins and supply straps are A0's.
 
 A0 ships without A1. The margin waits for the handset maker's approval after
 drive tests, and the flag was requested after the RTL freeze. Both must pass
-sign-off all the same. In run r29 (release 1.1) both A0 and A1 ended
-SIGNOFF PASS, with their release runs too, as they did in run r25 (release
-1.0). Equiv proves A1's layout equal to the netlist of the
+sign-off all the same. In run r32 both A0 and A1 ended SIGNOFF PASS, as
+they did in runs r29 (release 1.1) and r25 (release 1.0), where their
+release runs passed too. Equiv proves A1's layout equal to the netlist of the
 patched RTL, and A1's GDS differs from A0's only on metal and via layers. In
 A1 the margin is subtracted as lane 4's compare register loads, so that
 register holds the reduced word.

@@ -669,7 +669,8 @@ Clocks, resets and modes
      - 40 ns
 
 The clocks are asynchronous to each other. In mode ``func``, ``scan_en`` and
-``test_mode`` are 0. In mode ``shift``, both are 1. Uncertainty is 0.22 ns
+``test_mode`` are 0. In mode ``shift``, ``test_mode`` is 1 and ``scan_en`` is a
+live input, 1 to shift and 0 to capture. Uncertainty is 0.22 ns
 for setup and 50 ps for hold in both modes, with 5% on-chip variation. Setup
 is signed off at the slow corner (1.08 V, 125 C) and hold at slow and fast.
 

@@ -316,3 +316,12 @@ release 1.1's sign-off run, written by ``signoff run --record`` (run r29, A0 and
      - 0
      - 0 router markers, DRC, LVS and antennas clean
      - 66.1% placed, 1,277,650 um2 cells; 33.13 mW
+   * - r32 ring reset, 8PSK bit mapping and ``scan_en`` in shift, with the hold round: ``make signoff`` from a clean clone, then both release runs
+     - ``a9e2d11``
+     - GDS, sign-off of A0 and A1 (both SIGNOFF PASS), own checks (clock report failed on one SRAM lead), release runs (both failed on the mutants, by the locked bench alone)
+     - +0.159 (sign-off, slow corner)
+     - 0
+     - +0.034 (fast corner)
+     - 0
+     - 0 router markers, DRC, LVS and antennas clean
+     - 66.1% placed, 1,277,650 um2 cells; 33.13 mW
