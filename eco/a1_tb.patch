@@ -33,7 +33,7 @@
      } ring_state_t;
  
      // Ports
-@@ -410,6 +420,7 @@
+@@ -411,6 +421,7 @@
  
      task automatic load_case(input int slot);
          string directory;
@@ -41,7 +41,7 @@
          bit ok;
          int starts;
          int segment;
-@@ -421,6 +432,14 @@
+@@ -422,6 +433,14 @@
          end
          directory = {case_root, "/", case_names[slot]};
  
@@ -56,7 +56,7 @@
          // Read the header
          load_file({directory, "/case.hex"}, 8, ok);
          if (!ok) begin
-@@ -638,6 +657,8 @@
+@@ -639,6 +658,8 @@
          state.new_flag = 1'b0;
          state.offset = '0;
          state.drops = '0;
@@ -65,7 +65,7 @@
          return state;
      endfunction
  
-@@ -650,6 +671,9 @@
+@@ -651,6 +672,9 @@
          result.new_flag = 1'b1;
          result.status = word[13:0];
          result.offset = word[31:14];
@@ -75,7 +75,7 @@
          return result;
      endfunction
  
-@@ -658,7 +682,7 @@
+@@ -659,7 +683,7 @@
              ADDR_ID: return ID_VALUE;
              ADDR_CONTROL: return {31'd0, state.control};
              ADDR_THRESHOLD: return {16'd0, state.threshold};
@@ -84,7 +84,7 @@
              ADDR_OFFSET: return {{14{state.offset[17]}}, state.offset};
              ADDR_DROPS: return {16'd0, state.drops};
              default: return 32'd0;
-@@ -756,6 +780,9 @@
+@@ -757,6 +781,9 @@
          for (int index = 0; index < bytes && index < 4; index++) begin
              byte_mask = byte_mask | (32'hFF00_0000 >> (8 * index));
          end
@@ -94,7 +94,7 @@
          best = -1;
          best_weight = -1;
          match_count = 0;
-@@ -801,6 +828,12 @@
+@@ -802,6 +829,12 @@
                  default: ;
              endcase
          end
@@ -107,7 +107,7 @@
          resolved = candidate_mask[best];
          for (int index = 0; index < pending_count; index++) begin
              if (pending_optional[index] && !candidate_mask[best][index] && $realtime - pending_time[index] > SETTLE_NS) begin
-@@ -817,11 +850,37 @@
+@@ -818,11 +851,37 @@
          case (address)
              ADDR_CONTROL: shadow.control = value[0];
              ADDR_THRESHOLD: shadow.threshold = value[15:0];
@@ -145,7 +145,7 @@
      // Ring node model, one step for each ring_clk edge
  
      function automatic void finish_packet(input bit aborted);
-@@ -2451,6 +2510,287 @@
+@@ -2521,6 +2580,287 @@
          finish_traffic();
      endtask
  
@@ -433,7 +433,7 @@
      // Start both resets high and drop them a moment later, so that every
      // asynchronous reset sees a falling edge from a random start state
      initial begin
-@@ -2481,7 +2821,7 @@
+@@ -2551,7 +2891,7 @@
          for (int slot = 0; slot < SLOTS; slot++) begin
              case_loaded[slot] = 0;
          end
@@ -442,7 +442,7 @@
  
          // Read the plusargs
          if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2520,6 +2860,8 @@
+@@ -2590,6 +2930,8 @@
              "reset_sweep": run_reset_sweep();
              "review": run_review();
              "reset_search": run_reset_search();
@@ -451,7 +451,7 @@
              "reset_transfer": run_reset_transfer();
              default: fail($sformatf("unknown test %s", test_name));
          endcase
-@@ -2535,6 +2877,7 @@
+@@ -2605,6 +2947,7 @@
          end
          case (name)
              "reset_sweep": limit_us = 30000.0;
