@@ -235,8 +235,9 @@ stays high pass unchanged, and so do bytes while the frame is low.
 
 While ``ring_rst_n`` is low the node passes every byte on unchanged, and
 takes no packet. A ring reset ends at the second ``ring_clk`` edge after
-``ring_rst_n`` rises, so a frame that rises before then is passed unchanged
-to its end, and one that rises at the third edge or later starts a packet.
+``ring_rst_n`` rises, so a frame whose first byte arrives at or before that
+edge is passed unchanged to its end, and one whose first byte arrives at the
+third edge or later starts a packet.
 
 Reading an unlisted address gives 0, and writing it, or writing a read-only
 register, changes nothing, but the node still sets the done bit.
