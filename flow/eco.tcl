@@ -50,14 +50,16 @@ proc cell_states {} {
 remove_fillers
 global_route -start_incremental
 
-# Time the routed wires with the extraction corners of sign-off
+# Time the routed wires with the extraction corners of sign-off; a setup round times the slow corner with the
+# input's metal fill made as the final stage makes it and grounded (flow/fill_view.sh), which sign-off's extraction
+# leaves out, so that setup repair covers this layout's own cost of the fill
 proc read_extracted {} {
     global build eco_input hold_round
     if {$hold_round} {
         read_spef $build/$eco_input.fast_1p32V_m40C.spef
         return
     }
-    read_spef -corner slow $build/$eco_input.slow_1p08V_125C.spef
+    read_spef -corner slow $build/fill_view/$eco_input/all_fill.slow_1p08V_125C.spef
     read_spef -corner fast $build/$eco_input.fast_1p32V_m40C.spef
 }
 read_extracted
@@ -140,8 +142,9 @@ proc try_repair {label args} {
 # extracted wires. In run r19 one repair read +0.101 ns while the path that it left at -0.36 ns kept every cell and
 # wire. So each pass of setup repair is followed by the SPEF read again, which puts back the extracted wires on every
 # net that has them, and the next pass starts from that view; only new nets keep their estimate.
-# Setup is repaired to 0.2 ns of margin, because the grounded metal fill took up to 0.126 ns from the worst
-# endpoints of run r25's layout (run r26), which sign-off's extraction does not see
+# Setup is repaired to 0.1 ns of margin in the view with the fill grounded. The margin covers the change of the
+# repaired nets from their estimate to their routed and extracted wires, the fill laid again around them, and the
+# hold round after the setup rounds.
 try_repair "repair_design" repair_design
 
 # A hold round (ECO_SETUP=0) repairs hold alone at the fast corner, on the extraction of the last setup round.
@@ -160,7 +163,7 @@ if {$hold_round} {
     set_case_analysis 0 [get_ports test_mode]
     set start_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
     for {set pass 1} {$pass <= 4} {incr pass} {
-        try_repair "setup repair $pass" repair_timing -setup -setup_margin 0.2 -max_passes 3 -repair_tns 100
+        try_repair "setup repair $pass" repair_timing -setup -setup_margin 0.1 -max_passes 3 -repair_tns 100
         read_extracted
         set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
         puts "eco: setup pass $pass, worst slack [format %.3f $worst] ns with the SPEF read again"

@@ -118,13 +118,25 @@ $(FLOW_BUILD)/%.slow_1p08V_125C.spef: $(FLOW_BUILD)/%.odb flow/extract.tcl
 	cd $(CURDIR) && EXTRACT_STAGE=$* /usr/bin/time -f "extract $* %e s" -a -o $(FLOW_BUILD)/reports/run_times.txt \
 	  timeout $(STAGE_TIMEOUT) $(OPENROAD) -no_splash -threads $(THREADS) -exit -log $(FLOW_BUILD)/$*_extract.log flow/extract.tcl
 
-# Two rounds of change on the routed database, each timed on the round before it as extracted
+# Parasitics of a routed stage with its metal fill made as the final stage makes it and grounded, as the fill
+# coupling check extracts it
+FILL_VIEW_INPUTS := $(FLOW_BUILD)/fill.json flow/fill_view.sh flow/final.tcl flow/load.tcl flow/gds.sh scripts/gds_fill.py \
+                    scripts/fill_coupling.py scripts/fill_coupling.tcl
+.PRECIOUS: $(FLOW_BUILD)/fill_view/%/all_fill.slow_1p08V_125C.spef
+$(FLOW_BUILD)/fill_view/%/all_fill.slow_1p08V_125C.spef: $(FLOW_BUILD)/%.odb $(FILL_VIEW_INPUTS)
+	cd $(CURDIR) && /usr/bin/time -f "fill view $* %e s" -a -o $(FLOW_BUILD)/reports/run_times.txt \
+	  timeout $(STAGE_TIMEOUT) sh flow/fill_view.sh $*
+
+# Two rounds of change on the routed database, each timed on the round before it as extracted, with setup at the
+# slow corner timed with the round's input filled and the fill grounded
 $(FLOW_BUILD)/5_3_eco.odb: private THREADS = $(ROUTE_THREADS)
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.slow_1p08V_125C.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.slow_1p08V_125C.spef \
+                           $(FLOW_BUILD)/fill_view/5_route/all_fill.slow_1p08V_125C.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
 	export ECO_INPUT=5_route ECO_OUTPUT=5_3_eco; $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/5_4_eco.odb: private THREADS = $(ROUTE_THREADS)
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow_1p08V_125C.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow_1p08V_125C.spef \
+                           $(FLOW_BUILD)/fill_view/5_3_eco/all_fill.slow_1p08V_125C.spef flow/eco.tcl flow/load.tcl constraints/cfe_flow.sdc
 	export ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco; $(RUN_OPENROAD) -log $(FLOW_BUILD)/5_4_eco.log flow/eco.tcl
 
 # A hold round on the last setup round's extraction, which a round that keeps its input does not repair

@@ -33,7 +33,11 @@ parser.add_argument("--jobs", type=int, default=2, help="OpenROAD sessions at on
 parser.add_argument("--timeout", type=int, default=2400, help="seconds allowed for each session")
 parser.add_argument("--reuse", action="store_true",
                     help="keep the fill shapes, SPEF and slack lists already in the folder and only report")
+parser.add_argument("--extract-only", action="store_true",
+                    help="extract with all fill grounded and stop, for the ECO rounds' timing view")
 args = parser.parse_args()
+if args.extract_only:
+    VARIANTS = {"all_fill": VARIANTS["all_fill"]}
 
 failures = []
 start = time.time()
@@ -301,6 +305,10 @@ for variant in VARIANTS:
 if failures:
     stop()
 log(f"scaled the SPEF of {len(VARIANTS)} variants to {len(SCALES)} corners")
+if args.extract_only:
+    print(f"PASS fill_coupling: extracted with all fill grounded, {rectangles} GDS fill rectangles and "
+          f"{database_fill} database fill shapes")
+    sys.exit(0)
 
 # Time every variant at both corners
 timings = {}
@@ -441,11 +449,18 @@ for name, elapsed in run_times.items():
     lines.append(f"{name:36} {elapsed:9.0f}" if elapsed else f"{name:36} {'reused':>9}")
 lines.append(f"{'total':36} {time.time() - start:9.0f}")
 
+# Hold setup at the slow corner to 0 with the fill grounded, the bound of a floating fill, since sign-off's
+# extraction leaves the fill out
+for variant in ("gds_fill", "all_fill"):
+    value = summary(results[(variant, slow)], "max")[0]
+    if value < 0:
+        fail(f"setup at {slow} with {VARIANTS[variant]['title']} is {value:.3f} ns, below 0")
+
 if failures:
     verdict = f"FAIL fill_coupling: {len(failures)} problems"
     lines += ["", "Failures", ""] + failures
 else:
-    verdict = "PASS fill_coupling: every variant extracted and timed"
+    verdict = "PASS fill_coupling: every variant extracted and timed, and setup at the slow corner is 0 or more with fill grounded"
 lines += ["", verdict]
 report = os.path.join(out, "fill_coupling.txt")
 with open(report, "w") as handle:

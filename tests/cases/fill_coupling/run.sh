@@ -77,6 +77,14 @@ reuse short
 head -1000 "$build/fill_coupling/no_fill.fast_1p32V_m40C.tsv" > "$folder/short/no_fill.fast_1p32V_m40C.tsv"
 check short 1 FAIL "is cut short" "$build/6_final.odb" "$build/6_stream.gds" "$build/6_final.gds" --out "$folder/short" --reuse
 
+echo "reporting it with setup below 0 at the slow corner with all fill grounded, which must fail"
+reuse negative
+awk -F '\t' 'BEGIN { OFS = "\t" }
+    $1 == "slack" && $2 == "max" && !done { $4 = "-0.500000"; done = 1 }
+    $1 == "worst" && $2 == "max" { $3 = "-0.500000" }
+    { print }' "$build/fill_coupling/all_fill.slow_1p08V_125C.tsv" > "$folder/negative/all_fill.slow_1p08V_125C.tsv"
+check negative 1 FAIL "with GDS and database fill grounded is -0.500 ns, below 0" "$build/6_final.odb" "$build/6_stream.gds" "$build/6_final.gds" --out "$folder/negative" --reuse
+
 if [ $missed -ne 0 ]; then
     echo "fill coupling test: MISSED"
     exit 1
