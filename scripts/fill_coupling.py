@@ -424,6 +424,23 @@ for pin, (slack, role, _) in worst:
             row += f" {other[0]:9.3f} {other[0] - slack:+7.3f}"
     lines.append(row)
 
+# The fill's largest cost on paths through the ports, which the chip's budgets must leave room for: endpoints
+# whose worst path starts at an input port, and output ports; a port has no "/" in its name, a pin has
+lines += ["", f"The fill's largest cost on paths through the ports at {slow} (ns)", ""]
+header = f"{'paths':18} {'endpoint':50} {'from':28} {'check':13} {'no fill':>9} {'all fill':>9} {'change':>7}"
+lines += [header, "-" * len(header)]
+groups = {"from input ports": [pin for pin, (_, _, source) in base.items() if "/" not in source],
+          "to output ports": [pin for pin in base if "/" not in pin]}
+for label, pins in groups.items():
+    costs = sorted((results[("all_fill", slow)]["max"][pin][0] - base[pin][0], pin)
+                   for pin in pins if pin in results[("all_fill", slow)]["max"])
+    if not costs:
+        fail(f"no setup endpoint {label} at {slow}")
+        continue
+    change, pin = costs[0]
+    slack, role, source = base[pin]
+    lines.append(f"{label:18} {pin[:50]:50} {source[:28]:28} {role[:13]:13} {slack:9.3f} {slack + change:9.3f} {change:+7.3f}")
+
 lines += ["", "Totals (ns)", ""]
 header = f"{'figure':36} {'no fill':>9} {'GDS fill':>9} {'change':>7} {'all fill':>9} {'change':>7}"
 lines += [header, "-" * len(header)]
