@@ -5,7 +5,7 @@ Manosque-CFE integration notes
 spine, delivered as a hard block in IHP SG13G2. It takes bursts from the
 channel filter, and hands their soft bits to the channel decoder and a report
 of each burst to AFC. It runs on two asynchronous clocks and holds ten
-256 x 32 single-port SRAMs and about 97,000 placed cells (run r32) in an
+256 x 32 single-port SRAMs and about 97,000 placed cells (run r34) in an
 outline of about 2215 x 1244 um, which the LEF abstract gives exactly. You
 reach its registers over the register ring. The block is one node of the
 ring, addressed by its position, and passes every byte on after one
@@ -129,7 +129,7 @@ each ``VSS`` strap 75 um above a ``VDD`` one. That gives 344 ``VDD`` and
 ``signoff/cfe_power.toml`` from the final database with
 ``scripts/power_sources.py``.
 
-.. list-table:: Static drop with chip straps every 150 um, run r14
+.. list-table:: Static drop with chip straps every 150 um, sign-off's ir check of run r34
    :header-rows: 1
 
    * - Rail
@@ -138,18 +138,18 @@ each ``VSS`` strap 75 um above a ``VDD`` one. That gives 344 ``VDD`` and
      - Limit
    * - ``VDD``
      - 344
-     - 0.089% (1.07 mV)
+     - 0.063% (0.75 mV)
      - 3%
    * - ``VSS``
      - 352
-     - 0.080% (0.96 mV)
+     - 0.065% (0.78 mV)
      - 3%
 
 If your straps lie farther apart than 150 um, the drop must be analysed
 again with your own feed points.
 
 The block draws 33.13 mW on the bench's workload (functional mode,
-typical corner, sign-off's power of run r32), 10.52 mW of it in the clock
+typical corner, sign-off's power of run r34), 10.52 mW of it in the clock
 tree and gates; budget your supply for that figure. Release 1.1 drew
 33.24 mW (run r29) and release 1.0 61.04 mW (run r25) on the same workload.
 The clock gates close for the phases of a burst in which their registers
@@ -195,7 +195,7 @@ Give the tree builder the figures below as the insertion delay of the two
 clock pins. The Liberty views already hold this delay in their arcs, so
 chip-level timing needs nothing from the table.
 
-.. list-table:: Insertion delay to the register clock pins in ns, run r32
+.. list-table:: Insertion delay to the register clock pins in ns, run r34
    :header-rows: 1
 
    * - Corner
@@ -206,10 +206,10 @@ chip-level timing needs nothing from the table.
      - Mean, sign-off run
    * - slow_1p08V_125C
      - ``core_clk``
-     - 2.850
-     - 3.330
-     - 3.526
-     - 3.330
+     - 2.853
+     - 3.333
+     - 3.528
+     - 3.333
    * - slow_1p08V_125C
      - ``ring_clk``
      - 0.663
@@ -218,10 +218,10 @@ chip-level timing needs nothing from the table.
      - 0.674
    * - typ_1p20V_25C
      - ``core_clk``
-     - 1.780
-     - 2.071
-     - 2.190
-     - 2.071
+     - 1.781
+     - 2.073
+     - 2.191
+     - 2.073
    * - typ_1p20V_25C
      - ``ring_clk``
      - 0.406
@@ -231,8 +231,8 @@ chip-level timing needs nothing from the table.
    * - fast_1p32V_m40C
      - ``core_clk``
      - 1.188
-     - 1.368
-     - 1.457
+     - 1.369
+     - 1.459
      - 1.368
    * - fast_1p32V_m40C
      - ``ring_clk``
@@ -241,12 +241,12 @@ chip-level timing needs nothing from the table.
      - 0.266
      - 0.263
 
-The minimum, mean and maximum come from the clock report of run r32
+The minimum, mean and maximum come from the clock report of run r34
 (``make clock-report`` with ``CLOCK_SPEF`` naming the sign-off run's SPEF of
 each corner) over 6,724 ``core_clk`` and 155 ``ring_clk`` registers, and are
 the same in both modes. The last column is the mean arrival that the sign-off
 run itself reports for each corner. The SRAMs are clocked 0.4 to 0.7 ns ahead
-of their port flops by design and are not counted here; in run r32 one of the
+of their port flops by design and are not counted here; in run r34 one of the
 ten leads lies outside that window after routing (the output bank's SRAM at
 0.393 ns at the slow corner). At the slow corner ``core_clk``'s registers
 spread over 0.675 ns, and the port registers lie within 0.480 ns of the mean.
@@ -325,7 +325,7 @@ chain crosses from one clock domain to the other or ends on a synchronizer's
 first stage. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, without
 inversion.
 
-.. list-table:: Scan chains, lengths from run r32
+.. list-table:: Scan chains, lengths from run r34
    :header-rows: 1
 
    * - Chains
@@ -375,8 +375,8 @@ low, since sign-off times the functional mode with both at 0.
 Each budget is 30% of the chain clock's period. Shift mode leaves
 ``scan_en`` live, so its paths to the scan muxes and to the clock gates'
 test enables are timed at 25 MHz at the slow and fast corners, and so is
-capture, with ``scan_en`` low, through the functional paths. In run r32 the
-budget left setup +21.351 ns at the slow corner and hold +0.282 ns at the
+capture, with ``scan_en`` low, through the functional paths. In run r34 the
+budget left setup +21.348 ns at the slow corner and hold +0.281 ns at the
 fast corner, over 6,897 endpoints (``make scan-enable-report``). ``test_mode``
 is held constant in both modes, so no path from it is timed. Set it before
 the first shift and hold it until the test ends, with both clocks stopped
@@ -384,7 +384,7 @@ while it changes. The block comes without test patterns.
 ``make scan-shift`` (``scripts/scan_shift.py``) traces every chain in the
 final netlist and shifts a pattern through it in simulation, with every
 clock gate opened by its test enable. It passed on the layouts of runs r14,
-r19, r21, r29 and r32, the last with the lengths above.
+r19, r21, r29, r32 and r34, the last with the lengths above.
 
 Timing views
 ------------
@@ -445,14 +445,17 @@ own drivers and wires are timed at the chip level.
 
 The SPEF is extracted from the final database. The density fill added to the
 GDS (see below) stands 1.0 um from drawn shapes on Metal4 and Metal5 and
-0.42 um on the layers below (run r32), and is not in that database, so its coupling is
+0.42 um on the layers below, and is not in that database, so its coupling is
 in neither the SPEF nor the Liberty views. ``make fill-coupling`` measured
-it on run r32 with the fill grounded, which bounds it from above: the GDS
+it on run r34 with the fill grounded, which bounds it from above: the GDS
 fill adds 4.8% of wire capacitance and takes the worst setup slack at the
-slow corner from +0.159 to +0.002 ns; with the database's own fill grounded
-as well, 6.9% and -0.070 ns on two endpoints inside the block (release 1.1,
-run r29: +0.066 and +0.054 ns). The fill costs at most 0.229 ns on any of the 20 worst setup
-endpoints. Allow about 0.23 ns of margin on paths through the block's ports.
+slow corner from +0.182 to +0.035 ns; with the database's own fill grounded
+as well, 6.9% and +0.000 ns (0.46 ps), on ``g_branch[7].metric[11]`` inside
+the block. The flow's setup rounds time that corner with the fill grounded.
+On paths through the ports the fill costs at most 0.216 ns, from
+``core_rst_n`` to its synchronizer (a recovery check), and 0.097 ns on an
+output (``scan_out[6]``). Allow about 0.22 ns of margin on paths through the
+block's ports.
 
 Density rules left to the chip
 ------------------------------
@@ -523,7 +526,7 @@ metal-only changes. Two of them serve Respin A1, ``spare_compare`` beside
 the winner compare and ``spare_ring`` beside the ring node. The table below
 gives the spare cells that A1 uses and those left over, by group and kind.
 It is generated from A1's database by ``scripts/spare_note.py``, so
-regenerate it rather than edit it. The table below comes from run r32's
+regenerate it rather than edit it. The table below comes from run r34's
 A1 database (``make a1-spare-note``).
 
 .. include:: spare_note.rst
@@ -546,9 +549,9 @@ layers, so its outline, pins and supply straps are A0's.
 
 A0 ships without A1. The margin waits for the handset maker's approval after
 drive tests, and the flag was requested after the RTL freeze. Both must pass
-sign-off all the same. In run r32 both A0 and A1 ended SIGNOFF PASS, as
-they did in runs r29 (release 1.1) and r25 (release 1.0), where their
-release runs passed too. Equiv proves A1's layout equal to the netlist of the
+sign-off all the same. In run r34 (release 1.2) both A0 and A1 ended
+SIGNOFF PASS, and so did their release runs, as in runs r29 (release 1.1)
+and r25 (release 1.0). Equiv proves A1's layout equal to the netlist of the
 patched RTL, and A1's GDS differs from A0's only on metal and via layers. In
 A1 the margin is subtracted as lane 4's compare register loads, so that
 register holds the reduced word.

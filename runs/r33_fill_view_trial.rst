@@ -1,5 +1,5 @@
 Run r33: setup rounds timed with the metal fill grounded, on run r32's routed database
-=====================================================================================
+======================================================================================
 
 What ran
 --------

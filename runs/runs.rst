@@ -4,8 +4,9 @@ Runs
 One row a run that decided something. Each run is named by its record (or
 its make command) and the commit of the RTL it ran on. Figures before global
 route have no overflow or DRC count. ``runs/signoff.csv`` holds the figures of
-release 1.1's sign-off run, written by ``signoff run --record`` (run r29, A0 and Respin A1); release 1.0's
-(run r25) stand in its record and in the commit ``a18fad8``.
+release 1.2's sign-off run, written by ``signoff run --record`` (run r34, A0 and Respin A1); those of
+release 1.1 (run r29) and release 1.0 (run r25) stand in their records and in the commits ``e3eb723`` and
+``a18fad8``.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +326,21 @@ release 1.1's sign-off run, written by ``signoff run --record`` (run r29, A0 and
      - 0
      - 0 router markers, DRC, LVS and antennas clean
      - 66.1% placed, 1,277,650 um2 cells; 33.13 mW
+   * - r33 setup rounds timed with the fill grounded, from r32's ``5_route`` (``runs/r33_fill_view_trial.rst``)
+     - ``137d34b``
+     - fill views, both ECO rounds, hold round, GDS, ``make fill-coupling``
+     - +0.182 (flow's extraction, slow corner); +0.000 with all fill grounded
+     - 0
+     -
+     - 0
+     - 0 router markers
+     - same cells as r34
+   * - r34 release 1.2: ``make signoff`` from a clean clone, then both release runs (``runs/r34_release.rst``)
+     - ``137d34b``
+     - GDS, sign-off of A0 and A1 (both SIGNOFF PASS), own checks (clock report failed on one SRAM lead), release runs (both SIGNOFF PASS)
+     - +0.182 (sign-off, slow corner)
+     - 0
+     - +0.033 (fast corner)
+     - 0
+     - 0 router markers, DRC, LVS and antennas clean
+     - 65.8% placed (``scripts/check_floorplan.py``), 1,277,680 um2 cells; 33.13 mW
