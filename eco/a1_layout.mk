@@ -103,3 +103,9 @@ a1-scan-shift: $(A1_BUILD)/6_final.odb scripts/scan_shift.py scripts/scan_shift_
 	cd $(CURDIR) && timeout 1800 python3 scripts/scan_shift.py $(A1_BUILD)/6_final.odb --build $(A1_BUILD)/scan
 
 a1-layout-checks: a1-gates a1-gds-compare a1-prove a1-scan-shift test-a1-gates test-gds-compare test-a1-synth
+
+# Antenna ratios of the A1 GDS, counted as for A0's
+.PHONY: a1-antenna-check
+a1-antenna-check: $(A1_BUILD)/6_final.gds $(A1_BUILD)/6_final.odb scripts/antenna_check.py scripts/antenna_names.py
+	cd $(CURDIR) && $(PYTHON_EXE) scripts/antenna_check.py $(A1_BUILD)/6_final.gds --odb $(A1_BUILD)/6_final.odb \
+	  --out $(A1_BUILD)/antenna --threads $(ANTENNA_THREADS) --label a1-antenna

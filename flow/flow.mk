@@ -312,3 +312,18 @@ fill-coupling: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_stream.gds $(FLOW_BUILD
 # The measurement must fail on each bad input and on a spoiled slack list
 test-fill-coupling: $(FLOW_BUILD)/fill_coupling/fill_coupling.txt scripts/fill_coupling.py tests/cases/fill_coupling/run.sh
 	cd $(CURDIR) && MEAS_BUILD=$(FLOW_BUILD)/tests PYTHON_EXE=$(PYTHON_EXE) timeout $(STAGE_TIMEOUT) sh tests/cases/fill_coupling/run.sh $(FLOW_BUILD)
+
+# Antenna ratios of the final GDS with the gates and metal inside the SRAMs, each diode and driver counted only
+# from the metal that joins it
+ANTENNA_THREADS ?= 2
+ANTENNA_GDS ?= $(FLOW_BUILD)/6_final.gds
+ANTENNA_ODB ?= $(FLOW_BUILD)/6_final.odb
+ANTENNA_OUT ?= $(FLOW_BUILD)/antenna
+.PHONY: antenna-check test-antenna-check
+antenna-check: $(ANTENNA_GDS) $(ANTENNA_ODB) scripts/antenna_check.py scripts/antenna_names.py
+	cd $(CURDIR) && $(PYTHON_EXE) scripts/antenna_check.py $(ANTENNA_GDS) --odb $(ANTENNA_ODB) --out $(ANTENNA_OUT) \
+	  --threads $(ANTENNA_THREADS)
+
+# The check must fail on each bad layout and on a kit deck that it cannot make strict
+test-antenna-check: scripts/antenna_check.py tests/cases/antenna/make_gds.py tests/cases/antenna/run.sh
+	cd $(CURDIR) && MEAS_BUILD=$(FLOW_BUILD)/tests PYTHON_EXE=$(PYTHON_EXE) sh tests/cases/antenna/run.sh

@@ -3,7 +3,8 @@
 #
 # Two lanes run side by side, each step into its own log under build/signoff_logs:
 #   A0: the sign-off command on cfe and its power split, then the project's own layout checks, which read its parasitics;
-#   A1: the metal-only change on A0's final database, the sign-off command on cfe_a1, then A1's own checks.
+#   A1: the metal-only change on A0's final database, the sign-off command on cfe_a1, then A1's own checks, with
+#       A1's antenna check beside them once its GDS is made.
 # A1 reads only A0's final database, which make has built before this script starts. Every step runs even
 # when one before it fails, and the script fails if any step failed or left no result.
 set -uo pipefail
@@ -14,8 +15,8 @@ MAKE="${MAKE:-make}"
 logs=build/signoff_logs
 mkdir -p "$logs"
 
-a0_steps=(signoff power-split final-timing floorplan scan-shift four-state clock-report scan-enable tm2 fill-coupling)
-a1_steps=(a1-layout signoff-a1 a1-checks)
+a0_steps=(signoff power-split final-timing floorplan scan-shift four-state clock-report scan-enable tm2 fill-coupling antenna)
+a1_steps=(a1-layout signoff-a1 a1-checks a1-antenna)
 for name in "${a0_steps[@]}" "${a1_steps[@]}"; do
     rm -f "$logs/$name.log" "$logs/$name.result"
 done
@@ -54,12 +55,16 @@ half=$(( SIGNOFF_CORES > 1 ? SIGNOFF_CORES / 2 : 1 ))
     run_step scan-enable "$MAKE" --no-print-directory scan-enable-report
     run_step tm2 "$MAKE" --no-print-directory tm2-check
     run_step fill-coupling "$MAKE" --no-print-directory fill-coupling
+    run_step antenna "$MAKE" --no-print-directory antenna-check
 ) &
 a0_lane=$!
 (
     run_step a1-layout "$MAKE" --no-print-directory a1-final
+    run_step a1-antenna "$MAKE" --no-print-directory a1-antenna-check &
+    a1_antenna=$!
     run_step signoff-a1 signoff run "$A1_CONFIG" -j "$half" --out build/signoff/cfe_a1 --record
     run_step a1-checks "$MAKE" --no-print-directory -k a1-layout-checks
+    wait "$a1_antenna"
 ) &
 a1_lane=$!
 wait "$a0_lane" "$a1_lane"
