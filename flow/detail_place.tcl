@@ -15,6 +15,13 @@ set start [clock seconds]
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# Join the diodes fixed across from the SRAM pins to their pins' nets, now that each tied pin has its tie cell,
+# all but the clock pins' diodes, which routing joins once the trees are built
+hold_sram_edge_nets 0
+lassign [connect_sram_diodes 0] diodes joined
+hold_sram_edge_nets 1
+puts "place: $joined of $diodes SRAM pin diodes, all but the clock pins', joined to their pins' nets"
+
 # Buffer the ports, then repair slew, capacitance and fanout
 # Repair to 0.8 ns of slew, since Liberty's 2.5 ns limit leaves edges a third of the period long
 buffer_ports -inputs -outputs
@@ -43,7 +50,7 @@ report_step "setup repair" $start
 set rebuffers [llength [get_cells -quiet rebuffer*]]
 puts "place: $rebuffers rebuffer cells"
 
-# Legalize, with the SRAMs and their halos fixed
+# Legalize, with the SRAMs, their halos and the SRAM input diodes fixed
 set start [clock seconds]
 detailed_placement
 optimize_mirroring

@@ -77,3 +77,43 @@ proc hold_sram_edge_nets {held} {
         }
     }
 }
+
+# Join each SRAM pin's diode, fixed across from the pin at placement, to the net on that pin now, the clock pins'
+# only if asked, since the tree builder would take a diode on a clock net for a sink
+# Returns the number of diodes joined and how many of them changed net. The SRAM edge nets must be free.
+proc connect_sram_diodes {with_clocks} {
+    set block [ord::get_db_block]
+    set diodes 0
+    set joined 0
+    foreach inst [$block getInsts] {
+        set pin [odb::dbStringProperty_find $inst sram_pin]
+        if {$pin eq "NULL"} {
+            continue
+        }
+        set sram [$block findInst [[odb::dbStringProperty_find $inst sram] getValue]]
+        if {$sram eq "NULL"} {
+            error "no SRAM for diode [$inst getName]"
+        }
+        if {!$with_clocks && [string match "*_CLK" [$pin getValue]]} {
+            continue
+        }
+        set iterm [$sram findITerm [$pin getValue]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "no net on [$sram getName]/[$pin getValue] for diode [$inst getName]"
+        }
+        set net [$iterm getNet]
+        set anode [$inst findITerm A]
+        incr diodes
+        if {[$anode getNet] ne $net} {
+            if {[$anode getNet] ne "NULL"} {
+                $anode disconnect
+            }
+            $anode connect $net
+            incr joined
+        }
+    }
+    if {$diodes == 0} {
+        error "no SRAM pin diodes in the design"
+    }
+    return [list $diodes $joined]
+}
