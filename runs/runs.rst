@@ -4,9 +4,9 @@ Runs
 One row a run that decided something. Each run is named by its record (or
 its make command) and the commit of the RTL it ran on. Figures before global
 route have no overflow or DRC count. ``runs/signoff.csv`` holds the figures of
-release 1.2's sign-off run, written by ``signoff run --record`` (run r34, A0 and Respin A1); those of
-release 1.1 (run r29) and release 1.0 (run r25) stand in their records and in the commits ``e3eb723`` and
-``a18fad8``.
+run r36's sign-off runs of ``d22a097``, written by ``signoff run --record`` (A0 and Respin A1, both SIGNOFF
+FAIL on setup); those of release 1.2 (run r34), release 1.1 (run r29) and release 1.0 (run r25) stand in their
+records and in the commits ``9fd1e98``, ``e3eb723`` and ``a18fad8``.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +344,21 @@ release 1.1 (run r29) and release 1.0 (run r25) stand in their records and in th
      - 0
      - 0 router markers, DRC, LVS and antennas clean
      - 65.8% placed (``scripts/check_floorplan.py``), 1,277,680 um2 cells; 33.13 mW
+   * - r35 SRAM pin diodes placed after the clock trees: ``make signoff`` from a clean clone (``runs/r35_diodes_after_tree.rst``)
+     - ``23093ba``
+     - GDS, sign-off of A0 and A1 (both SIGNOFF FAIL on clocks: port registers 0.537 ns from the mean), own checks (strict antenna check 0 gates on both GDS; clock report failed on one SRAM lead)
+     - +0.158 (sign-off, slow corner)
+     - 0
+     - +0.033 (fast corner)
+     - 0
+     - 0 router markers, DRC, LVS and sign-off's antennas clean
+     - 33.18 mW
+   * - r36 SRAM pin diodes fixed at placement: ``make signoff`` from a clean clone (``runs/r36_pin_diodes.rst``)
+     - ``d22a097``
+     - GDS, sign-off of A0 and A1 (both SIGNOFF FAIL on setup at ``sb_ready``; clocks pass at 0.477 ns), own checks (clock report, fill coupling and the strict antenna check failed)
+     - -0.065 (sign-off, slow corner)
+     - -0.140
+     - +0.034 (fast corner)
+     - 0
+     - 0 router markers, DRC, LVS and sign-off's antennas clean; strict antenna check 2 gates at 200.13
+     - 65.8% placed, 1,280,050 um2 cells; 33.10 mW
