@@ -93,7 +93,7 @@ The record check wrote this run's figures to ``runs/signoff.csv``
    * - strict antenna check
      - not run
      - 0 gates
-     - **2 gates**: Ant.b_Metal4 at 200.13 against 200, both inputs of ``_094554_`` (``sg13g2_nand2_1``); no gate inside an SRAM
+     - **2 gates**: Ant.b_Metal4 at 200.13 against 200, two gate areas of ``_094554_`` (``sg13g2_nand2_1``) at (1947.59, 758.82) and (1947.59, 757.16) um; no gate inside an SRAM
    * - power
      - 33.13 mW
      - 33.18 mW
