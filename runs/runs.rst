@@ -362,3 +362,12 @@ records and in the commits ``9fd1e98``, ``e3eb723`` and ``a18fad8``.
      - 0
      - 0 router markers, DRC, LVS and sign-off's antennas clean; strict antenna check 2 gates at 200.13
      - 65.8% placed, 1,280,050 um2 cells; 33.10 mW
+   * - r37 trial: setup rounds with the constraints read after the extraction, on r36's ``5_route`` (``runs/r37_constraints_after_extraction_trial.rst``); the change is not in main
+     - ``d22a097`` and the trial's change
+     - both ECO rounds, hold round, GDS, sign-off's slack check alone, ``make fill-coupling``
+     - +0.205 (sign-off, slow corner); +0.028 with all fill grounded
+     - 0
+     - +0.036 (fast corner)
+     - 0
+     - not checked
+     -
