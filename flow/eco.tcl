@@ -64,13 +64,12 @@ proc read_extracted {} {
 }
 read_extracted
 
-# Read a hold round's constraints after the extraction, so that the port budgets count from the register nearest the
-# extracted mean clock arrival, as in sign-off; read before it, the reference of run r30's layout put scan_in[6]'s
-# hold 0.045 ns above sign-off's reading
-if {$hold_round} {
-    read_sdc constraints/cfe_flow.sdc
-    set_propagated_clock [all_clocks]
-}
+# Read the constraints after the extraction in every round, so that the port budgets count from the register nearest
+# the extracted mean clock arrival, as in sign-off. Read before it, the reference of run r30's layout put scan_in[6]'s
+# hold 0.045 ns above sign-off's reading. A setup round has read them once already with the database; this second
+# reading sets the budgets again on the new reference.
+read_sdc constraints/cfe_flow.sdc
+set_propagated_clock [all_clocks]
 report_step "routed, before the change"
 
 # Find the nets that extraction left partly annotated, to route them again

@@ -7,7 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 OPENROAD ?= openroad
 YOSYS ?= yosys
-STAGE_TIMEOUT ?= 3600
+# Time-out of one stage: the routing stage took 2,700 s in run r36 on 15 cores and about 5,800 s on a slower machine
+STAGE_TIMEOUT ?= 7200
 # Draw the layout pictures without a display
 QT_QPA_PLATFORM ?= offscreen
 

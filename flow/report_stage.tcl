@@ -21,6 +21,10 @@ switch $parasitics {
         read_spef -corner fast $build/$stage.fast_1p32V_m40C.spef
     }
 }
+# Read the constraints again on these parasitics, so that the port budgets count from the register nearest the mean
+# clock arrival on them, as sign-off counts them on its extraction
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 
 set out $reports/${stage}_timing.txt
 set file [open $out w]
