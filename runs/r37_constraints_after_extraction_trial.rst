@@ -1,9 +1,9 @@
 Run r37: trial of the setup rounds with the constraints read after the extraction
 ==================================================================================
 
-A trial of the mend of open item 1 on run r36's routed database. The change
-is not in main: main's layout is run r36's until a ``make signoff`` of the
-change has run. This record holds the change, so that the trial can be
+A trial, on run r36's routed database, of the mend of the setup miss at
+``sb_ready``. The same change is in main's flow from ``487b882`` on; this
+record holds it as a patch on ``d22a097``, so that the trial can be
 repeated.
 
 What ran

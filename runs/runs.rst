@@ -4,8 +4,8 @@ Runs
 One row a run that decided something. Each run is named by its record (or
 its make command) and the commit of the RTL it ran on. Figures before global
 route have no overflow or DRC count. ``runs/signoff.csv`` holds the figures of
-run r36's sign-off runs of ``d22a097``, written by ``signoff run --record`` (A0 and Respin A1, both SIGNOFF
-FAIL on setup); those of release 1.2 (run r34), release 1.1 (run r29) and release 1.0 (run r25) stand in their
+the sign-off runs of ``3652f7d`` on run r38's build, written by ``signoff run --record`` (A0 and Respin A1,
+both SIGNOFF PASS); those of release 1.2 (run r34), release 1.1 (run r29) and release 1.0 (run r25) stand in their
 records and in the commits ``9fd1e98``, ``e3eb723`` and ``a18fad8``.
 
 .. list-table::
@@ -362,7 +362,7 @@ records and in the commits ``9fd1e98``, ``e3eb723`` and ``a18fad8``.
      - 0
      - 0 router markers, DRC, LVS and sign-off's antennas clean; strict antenna check 2 gates at 200.13
      - 65.8% placed, 1,280,050 um2 cells; 33.10 mW
-   * - r37 trial: setup rounds with the constraints read after the extraction, on r36's ``5_route`` (``runs/r37_constraints_after_extraction_trial.rst``); the change is not in main
+   * - r37 trial: setup rounds with the constraints read after the extraction, on r36's ``5_route`` (``runs/r37_constraints_after_extraction_trial.rst``); the change is in main from ``487b882``
      - ``d22a097`` and the trial's change
      - both ECO rounds, hold round, GDS, sign-off's slack check alone, ``make fill-coupling``
      - +0.205 (sign-off, slow corner); +0.028 with all fill grounded
@@ -371,3 +371,12 @@ records and in the commits ``9fd1e98``, ``e3eb723`` and ``a18fad8``.
      - 0
      - not checked
      -
+   * - r38 constraints read after the extraction in every ECO round: ``make signoff`` from a clean clone, then sign-off of ``3652f7d`` on its build (``runs/r38_setup_rounds.rst``)
+     - ``487b882``, ``3652f7d``
+     - GDS, sign-off of A0 and A1 (failed on the stale pending rows of setup alone; on ``3652f7d`` both SIGNOFF PASS), own checks (clock report and the strict antenna check failed, both listed; fill coupling passed)
+     - +0.205 (sign-off, slow corner); +0.028 with all fill grounded
+     - 0
+     - +0.036 (fast corner)
+     - 0
+     - 0 router markers, DRC, LVS and sign-off's antennas clean; strict antenna check 2 gates at 200.13
+     - 65.8% placed, 1,280,061 um2 cells; 33.10 mW
